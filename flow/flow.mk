@@ -7,6 +7,9 @@ SHELL            := /bin/bash
 
 BUILD            ?= build
 THREADS          ?= 4
+# The switch's stages ran at 10 threads; a level's results repeat exactly only
+# at the thread count that made them.
+THREADS_dir_switch ?= 10
 FLOW_HOME        ?= /opt/orfs/flow
 YOSYS            ?= yosys
 OPENROAD         ?= openroad
@@ -39,6 +42,7 @@ settings_end_floorplan := Placement
 settings_end_global    := Clock tree
 settings_end_place     := Clock tree
 settings_end_cts       := Routing
+settings_end_grt       := Finish
 settings_end_route     := Finish
 
 comma            := ,
@@ -78,11 +82,14 @@ $(BUILD)/%/cts.inputs: $(BUILD)/%/3_place.odb $$(call cts_script,$$*) $(LIB)/hol
                        constraints/%_func.sdc FORCE
 	$(hash_inputs)
 
-# A level with its own route script (the top, over hardened partitions) uses it.
-route_script = $(firstword $(wildcard flow/$(1)/route.tcl) $(LIB)/route.tcl)
+# Global route and repair, then a route from the start and detailed route in
+# a session of their own; a level's own hold or block scripts count too.
+$(BUILD)/%/grt.inputs: $(BUILD)/%/4_cts.odb $(LIB)/grt.tcl $(LIB)/layers.tcl $(LIB)/hold.tcl \
+                       $(OPEN_INPUTS) constraints/%_func.sdc FORCE
+	$(hash_inputs)
 
-$(BUILD)/%/route.inputs: $(BUILD)/%/4_cts.odb $$(call route_script,$$*) $(LIB)/hold.tcl $(OPEN_INPUTS) \
-                         constraints/%_func.sdc FORCE
+$(BUILD)/%/route.inputs: $(BUILD)/%/5_1_grt.odb $(LIB)/route.tcl $(LIB)/layers.tcl \
+                         $(OPEN_INPUTS) constraints/%_func.sdc FORCE
 	$(hash_inputs)
 
 $(BUILD)/%/eco.inputs: $(BUILD)/%/5_route.odb $(LIB)/eco.tcl $(LIB)/extract.tcl $(LIB)/hold.tcl $(OPEN_INPUTS) \
@@ -103,11 +110,11 @@ FORCE:
 define run
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1) $(2)"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	@LEVEL=$(1) THREADS=$(or $(THREADS_$(1)),$(THREADS)) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-OPENROAD_RUN      = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_RUN      = $(OPENROAD) -no_init -no_splash -threads $(or $(THREADS_$*),$(THREADS)) -exit
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	$(call run,$*,synth,$(YOSYS) -c $(LIB)/synth.tcl)
@@ -124,8 +131,11 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.inputs
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.inputs
 	$(call run,$*,cts,$(OPENROAD_RUN) $(call cts_script,$*))
 
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/grt.inputs
+	$(call run,$*,grt,$(OPENROAD_RUN) $(LIB)/grt.tcl)
+
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.inputs
-	$(call run,$*,route,$(OPENROAD_RUN) $(call route_script,$*))
+	$(call run,$*,route,$(OPENROAD_RUN) $(LIB)/route.tcl)
 
 $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/eco.inputs
 	$(call run,$*,eco,$(OPENROAD_RUN) $(LIB)/eco.tcl)
@@ -134,10 +144,10 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/finish.inputs
 	$(call run,$*,finish,$(OPENROAD_RUN) $(LIB)/finish.tcl)
 
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_global.odb \
-           $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb \
+           $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb \
            $(BUILD)/%/5_2_eco.odb $(BUILD)/%/6_final.odb $(BUILD)/%/synth.inputs $(BUILD)/%/floorplan.inputs \
            $(BUILD)/%/global.inputs $(BUILD)/%/place.inputs $(BUILD)/%/cts.inputs \
-           $(BUILD)/%/route.inputs $(BUILD)/%/eco.inputs $(BUILD)/%/finish.inputs
+           $(BUILD)/%/grt.inputs $(BUILD)/%/route.inputs $(BUILD)/%/eco.inputs $(BUILD)/%/finish.inputs
 
 # ----------------------------------------------------------------------------
 # Targets by level
@@ -148,6 +158,7 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/finish.inputs
 %-global:    $(BUILD)/%/3_1_global.odb ;
 %-place:     $(BUILD)/%/3_place.odb ;
 %-cts:       $(BUILD)/%/4_cts.odb ;
+%-grt:       $(BUILD)/%/5_1_grt.odb ;
 %-route:     $(BUILD)/%/5_route.odb ;
 %-eco:       $(BUILD)/%/5_2_eco.odb ;
 %-finish:    $(BUILD)/%/6_final.odb ;

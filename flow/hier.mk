@@ -48,17 +48,17 @@ $(BUILD)/dir_switch/floorplan.inputs: $(BUILD)/dir_bank/dir_bank_pins.lef flow/d
 $(BUILD)/dir_top/floorplan.inputs: $(call VIEWS,$(BLOCKS)) flow/dir_top/outline.tcl \
                                   flow/dir_top/pins.tcl
 
-$(foreach stage,global place cts route eco finish,$(BUILD)/dir_top/$(stage).inputs): \
+$(foreach stage,global place cts grt route eco finish,$(BUILD)/dir_top/$(stage).inputs): \
   $(call VIEWS,$(BLOCKS))
 
 # The partitions' M6 shapes, which their abstracts leave out, come back for
 # the top's detailed route.
 $(foreach level,$(BLOCKS),$(BUILD)/$(level)/$(level).M6): $(BUILD)/%.M6: $(BUILD)/%.lef ;
 
-$(BUILD)/dir_top/route.inputs: $(foreach level,$(BLOCKS),$(BUILD)/$(level)/$(level).M6)
+$(BUILD)/dir_top/route.inputs: $(foreach level,$(BLOCKS),$(BUILD)/$(level)/$(level).M6) flow/dir_top/blocks.tcl
 
 # The top repairs hold with margins of its own.
-$(BUILD)/dir_top/cts.inputs $(BUILD)/dir_top/route.inputs $(BUILD)/dir_top/eco.inputs: flow/dir_top/hold.tcl
+$(BUILD)/dir_top/cts.inputs $(BUILD)/dir_top/grt.inputs $(BUILD)/dir_top/eco.inputs: flow/dir_top/hold.tcl
 
 # The top's GDS takes the partitions' own.
 $(foreach level,$(BLOCKS),$(BUILD)/$(level)/final.gds): $(BUILD)/%/final.gds: $(BUILD)/%/6_final.odb ;

@@ -1,36 +1,16 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Global route, repair and detailed route
+# route.tcl  Global route and detailed route of the repaired database
 # ----------------------------------------------------------------------------
+
+# The repaired database (grt.tcl) is routed globally from the start in this
+# session, and then in detail. Detailed routing starts only with no global
+# overflow: the router stops this stage otherwise.
 
 set clock_tree_built 1
-set input_db 4_cts.odb
+set input_db 5_1_grt.odb
 source flow/lib/open.tcl
+source flow/lib/layers.tcl
 
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_report_file $build/reports/congestion_route.rpt -verbose
-
-# ----------------------------------------------------------------------------
-# Repair on routed wire estimates
-# ----------------------------------------------------------------------------
-
-# Wires that the router takes around the register files and into the pin
-# channels run longer than the placement estimate, so timing is repaired
-# again. Setup is repaired in the functional mode, hold with scan_en free as
-# well (hold.tcl). The router then runs again from the start: on the switch,
-# its incremental mode was still maze-routing the changed nets after 1 h 45
-# min (the first full route took 15 min), since legalizing the 1,200 new
-# buffers moved 3% of the wire length.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-source flow/lib/hold.tcl
-repair_hold $hold_margin
-detailed_placement
 global_route -congestion_report_file $build/reports/congestion_route.rpt -verbose
 global_connect
 
@@ -38,9 +18,11 @@ estimate_parasitics -global_routing
 set report_stage global_route
 source flow/lib/reports.tcl
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
+# A level over hardened partitions (the top) keeps its detailed router
+# clear of their top-layer shapes.
+if {[file exists flow/$::env(LEVEL)/blocks.tcl]} {
+  source flow/$::env(LEVEL)/blocks.tcl
+}
 
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 write_db $build/5_route.odb

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# grt.tcl  Global route and repair on routed wire estimates
+# ----------------------------------------------------------------------------
+
+# Wires that the router takes around the register files and into the pin
+# channels run longer than the placement estimate, so timing is repaired
+# again here. Setup is repaired in the functional mode, hold with scan_en
+# free as well (flow/lib/hold.tcl, or the level's own hold.tcl). The
+# repaired and legalized database is saved; the route stage routes it again
+# from the start in a session of its own. On the switch, the router's
+# incremental mode was still maze-routing the changed nets after 1 h 45 min,
+# and a second full route in this session was still removing overflow at
+# its 32nd round after 40 minutes (the first took 14 minutes and 13 rounds).
+
+set clock_tree_built 1
+set input_db 4_cts.odb
+source flow/lib/open.tcl
+source flow/lib/layers.tcl
+
+global_route -congestion_report_file $build/reports/congestion_grt.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+if {[file exists flow/$::env(LEVEL)/hold.tcl]} {
+  source flow/$::env(LEVEL)/hold.tcl
+  repair_top_hold $hold_margin
+} else {
+  source flow/lib/hold.tcl
+  repair_hold $hold_margin
+}
+
+# Figures on the first route's wires, before the new cells are legalized.
+set report_stage repair
+source flow/lib/reports.tcl
+
+detailed_placement
+check_placement
+global_connect
+write_db $build/5_1_grt.odb
