@@ -232,8 +232,15 @@ proc delay_ahead {iterm count} {
 # 466 ps at the slow one) left them 96 ps short of setup in a trial run. The
 # first stage's leaves are therefore aimed this much before the second's,
 # half each side of the mean, inside the 50 ps that sign-off allows a port
-# register at 1 GHz.
-set leaf_offsets {fabric_clk {pt_stage1* 40.0}}
+# register at 1 GHz. At 40 ps the stages came 40 ps apart at the slow corner
+# but a few ps at the fast one, where hold is judged, and the repair added
+# buffers to 468 of the 544 inputs, which overflowed the north strip (9,057
+# after ten rounds of global routing). At 60 ps (46 ps at the slow corner,
+# 4 ps at the fast one) it added 209 cells there, and the overflow fell to
+# 1,723 in a trial run (R15). The first stage's clock comes down a long wire
+# from the tree's root, which does not shrink at the fast corner as the
+# second stage's delay buffers do.
+set leaf_offsets {fabric_clk {pt_stage1* 60.0}}
 proc leaf_offset {port sinks} {
   if {![dict exists $::leaf_offsets $port]} {
     return 0.0
