@@ -8,8 +8,9 @@
 # its net is a constant in the functional mode and its slew went unrepaired
 # (the bank's scan enable reached 0.339 ns against 0.32), then setup in the
 # functional mode and hold. New and resized cells are legalized around the
-# others, which stay put, and only the nets whose pins changed are routed
-# again. A level that needs nothing passes through as it is.
+# others, which stay put, and only the nets whose pins changed, with those of
+# their neighbours, are routed again. A level that needs nothing passes
+# through as it is.
 
 set clock_tree_built 1
 set input_db 5_route.odb
@@ -98,8 +99,57 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Cells by place, in bins of 5 um, to find a cell's neighbours.
+set dbu  [$block getDbUnitsPerMicron]
+set bin  [expr {5 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
+}
+
+# Signal nets of the cells within distance (um) of a cell.
+proc nets_near {inst distance} {
+  set box  [$inst getBBox]
+  set reach [expr {round($distance * $::dbu)}]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set nets {}
+  for {set bx [expr {$x0 / $::bin - 1}]} {$bx <= $x1 / $::bin} {incr bx} {
+    for {set by [expr {$y0 / $::bin - 1}]} {$by <= $y1 / $::bin} {incr by} {
+      if {![dict exists $::bins $bx,$by]} continue
+      foreach other [dict get $::bins $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # The nets of new, resized or moved cells lose their wires and are routed
-# again.
+# again, and so do the nets of the cells beside them: with their wires left
+# in place, the router found no access to a neighbour's pin next to a new
+# cell (DRT-1231 on a bank scan-enable pin) and stopped.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -113,21 +163,37 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
+  set changed [dict merge $changed [nets_near $inst 1.0]]
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $changed
 puts "eco: [dict size $changed] nets to route again"
 puts $channel "nets routed again [dict size $changed]"
 global_route -end_incremental
 
-# The router can stop on a pin it finds no access to, on a net that kept its
-# wires (DRT-1231 on a bank scan-enable pin next to the new buffer); every
-# signal net then loses its wires and is routed again along its guides.
-if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+# Where the router still stops on a pin without access, the nets of the cells
+# around that pin lose their wires too, within a wider reach each time; after
+# three tries every signal net loses its wires and is routed again along its
+# guides.
+set reach 2.0
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$try <= 3 && [regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> pin_inst]} {
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $pin_inst]]
+    }
+    if {$inst ne "NULL"} {
+      set nets [nets_near $inst $reach]
+      puts "eco: detailed_route stopped ($message); [dict size $nets] nets within $reach um routed again"
+      puts $channel "detailed route stopped ($message); [dict size $nets] nets within $reach um routed again"
+      destroy_wires $nets
+      set reach [expr {2 * $reach}]
+      continue
+    }
+  }
   puts "eco: detailed_route stopped ($message); every signal net is routed again"
   puts $channel "detailed route stopped ($message); every signal net routed again"
   foreach net [$block getNets] {
@@ -136,6 +202,7 @@ if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} me
     }
   }
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  break
 }
 global_connect
 write_db $build/5_2_eco.odb
