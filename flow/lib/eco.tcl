@@ -54,6 +54,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 if {$setup < 0} {
+  source flow/lib/hold_split.tcl
+  split_hold_loads
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
 if {[file exists flow/$::env(LEVEL)/hold.tcl]} {
@@ -66,19 +68,25 @@ if {[file exists flow/$::env(LEVEL)/hold.tcl]} {
 
 # What changed: new cells, and cells of another master.
 set changed_cells {}
+set new_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name]} {
+    lappend changed_cells $inst
+    incr new_cells
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed_cells $inst
   }
 }
-set removed [expr {[dict size $before] + [llength $changed_cells] - [llength [$block getInsts]]}]
+# Cells gone other than the hold cells that hold_split.tcl emptied and removed
+set removed [expr {[dict size $before] + $new_cells - [llength [$block getInsts]]
+                   - ([info exists split_removed] ? $split_removed : 0)}]
 if {$removed} {
   error "the repair removed $removed cells, whose nets this stage does not route again"
 }
 puts "eco: [llength $changed_cells] cells new or resized"
 puts $channel "cells new or resized [llength $changed_cells]"
-if {[llength $changed_cells] == 0} {
+if {[llength $changed_cells] == 0 && !([info exists split_loads] && [llength $split_loads])} {
   puts $channel "no change; the routed database passes as it is"
   close $channel
   file copy -force $build/$input_db $build/5_2_eco.odb
@@ -164,6 +172,13 @@ foreach inst [$block getInsts] {
     }
   }
   set changed [dict merge $changed [nets_near $inst 1.0]]
+}
+# Cells whose loads moved ahead of a hold cell (hold_split.tcl) keep their
+# master and place, but one of their nets changed.
+if {[info exists split_loads]} {
+  foreach inst [lsort -unique $split_loads] {
+    set changed [dict merge $changed [nets_near $inst 1.0]]
+  }
 }
 destroy_wires $changed
 puts "eco: [dict size $changed] nets to route again"
