@@ -49,9 +49,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Slew and capacitance are repaired with 10% to spare: the nets routed again
+# come out longer than before, and the bank's scan enable, buffered here
+# without a margin, reached 0.3234 ns against 0.32 at the fast corner once
+# routed again (sign-off's electrical check failed on it).
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 if {$setup < 0} {
   source flow/lib/hold_split.tcl
@@ -231,3 +235,6 @@ lassign [misses] setup hold
 puts [format "eco after: setup %.1f ps, hold %.1f ps" $setup $hold]
 puts $channel [format "after    setup %8.1f ps  hold %8.1f ps" $setup $hold]
 close $channel
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
