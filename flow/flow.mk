@@ -89,6 +89,7 @@ $(BUILD)/%/grt.inputs: $(BUILD)/%/4_cts.odb $(LIB)/grt.tcl $(LIB)/layers.tcl $(L
 	$(hash_inputs)
 
 $(BUILD)/%/route.inputs: $(BUILD)/%/5_1_grt.odb $(LIB)/route.tcl $(LIB)/layers.tcl \
+                         $$(wildcard flow/$$*/route_layers.tcl) \
                          $(OPEN_INPUTS) constraints/%_func.sdc FORCE
 	$(hash_inputs)
 

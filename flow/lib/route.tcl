@@ -11,6 +11,11 @@ set input_db 5_1_grt.odb
 source flow/lib/open.tcl
 source flow/lib/layers.tcl
 
+# A level may give this route more room than the first (its route_layers.tcl).
+if {[file exists flow/$::env(LEVEL)/route_layers.tcl]} {
+  source flow/$::env(LEVEL)/route_layers.tcl
+}
+
 global_route -congestion_report_file $build/reports/congestion_route.rpt -verbose
 global_connect
 

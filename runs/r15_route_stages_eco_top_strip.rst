@@ -1,0 +1,155 @@
+===============================================
+R15 Route in two stages, ECO repairs, top strip
+===============================================
+
+1 Route in two stages
+=====================
+
+The route stage of R14 repaired timing on the global router's wires and then routed globally
+again in the same session; on the switch that second route was still removing overflow after
+40 minutes. The stage is now two (flow/lib/grt.tcl, flow/lib/route.tcl): the global-route stage
+routes, repairs, legalizes and saves ``5_1_grt.odb``; the route stage reads it in a session of
+its own, routes globally from the start and then in detail. A detailed route that is stopped
+starts again from the repaired database. Routing layers and the top's region adjustments are in
+flow/lib/layers.tcl, the top's partition obstructions in flow/dir_top/blocks.tcl. The switch's
+stages are pinned to the ten threads that built its tree (``THREADS_dir_switch`` in
+flow/flow.mk).
+
+The fresh session did not make the switch's second global route faster: the repaired netlist
+itself takes more rounds (section 4).
+
+2 Bank on the two-stage flow
+============================
+
+The bank was rebuilt from its tree with the new stages (four threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Result
+   * - tree (cts)
+     - 19,507 cells, setup +65.6 ps, hold +9.8 ps (estimated wires)
+   * - global route and repair (grt)
+     - 0 overflow in 10 s; 85 hold buffers; setup +19.3 ps, hold +10.0 ps on the router's wires
+   * - global and detailed route (route)
+     - 0 overflow; detailed route 28 min 23 s, 0 violations; setup +19.4 ps, hold +8.4 ps
+       (router's wires)
+   * - ECO, first version
+     - stopped on DRT-1231 (``u_queue.done_entries[3][31]/SE``, beside the new scan-enable
+       buffer) and began routing every signal net again; stopped by hand
+   * - ECO, neighbours' nets routed again
+     - 2 cells new, 199 nets routed again (the changed nets and those of every cell within
+       1 um), no stop, 12 min 30 s; setup +35.4 to +36.1 ps, hold -0.4 to +4.2 ps (extracted)
+   * - sign-off of that database
+     - SIGNOFF FAIL, 26 passed: electrical, 6 pins over the slew limit at the fast corner in
+       both modes, worst ``u_lookup.w_fields[22]/SE`` 0.3234 ns against 0.32 ns
+
+The scan enable had been buffered by the ECO's slew repair with no margin and then routed again
+in full, longer than before. The ECO now repairs slew and capacitance with 10% to spare and
+reports the violators after its route. The bank's figures with that ECO are in section 5.
+
+3 ECO repairs
+=============
+
+Three changes to flow/lib/eco.tcl, each from a run:
+
+- The nets of the cells within 1 um of a new or moved cell lose their wires with the changed
+  nets. With their wires left in place the router found no access point on a neighbour's pin
+  (DRT-1231) and the stage fell back to routing every net (30 minutes on the bank). If the
+  router still stops, the nets within 2, then 4, then 8 um of the pin it names are routed
+  again; after that every net. The router's output is read through a tee, since the caught
+  error holds only its ID.
+- Setup paths are taken back from hold cells that they share (flow/lib/hold_split.tcl, when
+  setup misses). On the switch's repaired global-route database, timed with placement
+  estimates, all 165 endpoints that missed setup had one or two HB4xp67 cells on their path
+  (126 ps each at the slow corner, against a worst miss of 39.7 ps), which hold repair had put
+  ahead of a shared driver's loads although its setup margins were 200 and 60 ps::
+
+      u_bank_response0.in_wb_q$_DFF_P_/QN   69.2   449.1
+      hold24663/Y (HB4xp67_ASAP7_75t_R)   126.4   575.5
+      ...
+      ag3_gnt_hdr[57]$_DFF_P_/D                   1407.7   -39.7 slack
+
+  Moving the two loads on those paths back to their hold cells' inputs took WNS from -39.7
+  to -0.06 ps and TNS from -1,739 to -0.06 ps, and left hold where it was (-21.7 ps with
+  placement estimates; the stage had repaired it on the router's wires). That trial ran
+  offline on ``5_1_grt.odb``; the ECO does the same on extracted wires.
+- The check for cells that the repair removed counted every resized cell as removed, so any
+  ECO that resized a cell would have stopped.
+
+4 Switch
+========
+
+(filled in below at this landing)
+
+5 Bank, sign-off
+================
+
+(filled in below at this landing)
+
+6 Top, north strip
+==================
+
+The top's trials ran on the bank's views of R13 and the switch's tree-stage views of R11, one
+thread, from the committed floorplan (one HB4xp67 ahead of each first-stage flop). The clock
+arrivals below are the midpoint of early and late at each register's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tree trial
+     - stage 1 / stage 2, slow (ps)
+     - stage 1 / stage 2, fast (ps)
+     - hold cells in the north strip
+   * - first stage aimed 60 ps early (the tree's rule: every leaf up to the latest)
+     - 373.4 / 419.3
+     - 255.9 / 259.8
+     - 209 (1,189 in all)
+   * - first stage aimed 60 ps early, target from the second stage's leaves only
+     - 350.7 / 345.1
+     - 257.4 / 216.8
+     - 1,716 (2,703 in all; setup -21.0 ps)
+
+The first stage's clock comes down a long wire from the root of the tree, and the second
+stage's lateness comes from delay buffers. At the fast corner the buffers shrink and the wire
+does not, so an offset of 46 ps at the slow corner was 4 ps at the fast one, where hold is
+judged, and in the second trial the first stage came 41 ps after the second. With a 60 ps aim
+the worst pass-through input needed 37.7 ps of hold at the fast corner (23.5 ps between the
+reference register's early clock and the flop's late one, most of it the 5% derates on about
+260 ps of clock at each end, then 8 ps uncertainty and 6.2 ps hold time), and
+one delay cell gave it 41.8 ps. Inputs on three late leaves (30 flops at 269 ps, 4 at 285 ps,
+against 250 to 262 ps for the rest) took further buffers. The tree script keeps the first rule
+and now aims the first stage 60 ps early (was 40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Top global route after the tree
+     - overflow after 10 rounds
+     - after 50 rounds
+   * - first stage aimed 40 ps early (R14)
+     - 9,057
+     - not run
+   * - first stage aimed 60 ps early
+     - 1,723
+     - 827 (GRT-0116, the flow's global-route stage stops)
+
+The 827 are all horizontal, between x = 160 and 220 um and y = 250 and 282 um, where the
+pass-through's first stage stands: 346 of them in cells with no horizontal capacity at all
+(over the north banks, where M2 to M5 belong to the banks and M6 is closed), on pass-through
+input and first-stage output nets and on the nets of hold buffers. The top is therefore not
+ready for its route on the routed partitions' views; the strip needs fewer cells or more rows
+(the north strip is 5 um, set with the outline at RTL freeze), or a first-stage clock that
+comes early at the fast corner too, such as its own branch from the fabric_clk pin at the
+north edge. None of these has been tried.
+
+The AXI clock-gate enable register (``axi_clken_q``) stayed 6.1 ps short of hold at the fast
+corner in the first trial, with two hold buffers and 12.9 ps of setup left at the slow corner.
+Its input has a 900 ps budget of the 1,111 ps cycle (the specification's limit for ``axi_*``),
+and the derates take about 28 ps of its hold and 48 ps of its setup; with cells whose delay
+grows about 1.6 times from the fast to the slow corner, the window is a few ps wide. This is
+listed as open.
