@@ -9,10 +9,10 @@ dir_bank,core_area_um2,8965.97
 dir_bank,die_area_um2,9423.61
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,2
-dir_bank,hold_slack_ns,0.004971
+dir_bank,hold_slack_ns,0.005442
 dir_bank,period_ns,1.111
-dir_bank,power_mw,72.0205
-dir_bank,setup_slack_ns,0.036079
+dir_bank,power_mw,72.0211
+dir_bank,setup_slack_ns,0.03613
 dir_bank,synth_cells,16717
 dir_bank,timed_endpoints,15996
-dir_bank,wire_length_um,153757
+dir_bank,wire_length_um,153759
