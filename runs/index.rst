@@ -149,6 +149,33 @@ total. A dash means the figure does not exist at that stage.
      - switch 0, top 9,057 at best
      - \-
      - switch -258.7 ps before the route-stage repair
+   * - R15
+     - dir_bank
+     - route, ECO, GDS, sign-off (first sign-off failed on slew)
+     - +36.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,654 cells, 58.2%; SIGNOFF PASS
+   * - R15
+     - dir_switch
+     - global route and repair; second global route not converged
+     - -105.4
+     - -67,014
+     - +10.0
+     - 0, then 472 after three rounds
+     - \-
+     - 61,107 cells, 39.4%; 8,843 hold cells
+   * - R15
+     - dir_top
+     - trial tree and global route (switch tree-stage views)
+     - +12.9
+     - 0
+     - -6.1
+     - 827 after fifty rounds
+     - \-
+     - 16,503 cells
 
 2 Records
 =========
@@ -185,4 +212,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Bank rebuilt, ECO stage, sign-off <r13_bank_eco_signoff.rst>`__
    * - R14
      - `Switch route, top strips and top trees <r14_switch_route_top_trials.rst>`__
-
+   * - R15
+     - `Route in two stages, ECO repairs, top strip <r15_route_stages_eco_top_strip.rst>`__

@@ -21,7 +21,8 @@ itself takes more rounds (section 4).
 2 Bank on the two-stage flow
 ============================
 
-The bank was rebuilt from its tree with the new stages (four threads).
+The bank was rebuilt from its tree with the new stages (four threads). Its tree stage ran again
+as well, on unchanged inputs, and gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +83,96 @@ Three changes to flow/lib/eco.tcl, each from a run:
 4 Switch
 ========
 
-(filled in below at this landing)
+The switch went from its tree of R12 through the new global-route stage (ten threads, 52 min).
+The first global route ended with 0 overflow after 13 rounds (14 min 9 s, 50.7% of the
+derated tracks), and the repair gave the same figures as in R14: 234 buffers for slew, setup
+from -258.7 to +10.2 ps (82 buffers, 183 cells resized), and hold repair from -52.3 ps over
+3,861 endpoints to +10.0 ps. The stage's report after the repair, on the router's wires, read::
+
+    cells            61107 (taps and fill aside)
+    SLVT               956    1.6 %
+    utilization       39.4 %
+    wns             -105.4 ps
+    tns           -67013.8 ps
+    hold wns          10.0 ps
+
+The log counts 932 and 80 hold buffers, but the database holds 4,692 more cells named by hold
+repair than after the tree (5,156 HB4xp67 and 3,678 BUFx2 in all, against 3,573 and 577).
+Timed with placement estimates, the repaired database misses setup by 39.7 ps (TNS -1.74 ns),
+and every one of those 165 endpoints has a hold cell on its path (section 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Second global route, on ``5_1_grt.odb``
+     - Result
+   * - 25% of each layer held back, as the first
+     - still removing overflow at round 19 after 27 min; stopped
+   * - 20% held back (flow/dir_switch/route_layers.tcl)
+     - 50 rounds in 70 min without converging; the router then took the non-default rule off
+       ``clknet_0_core_clk`` (GRT-0273) and began 50 more rounds; stopped
+   * - 20%, three rounds, congestion allowed (diagnostic)
+     - 472 overflow (M3 189, M5 122, M2 67, M4 56, M6 38)
+
+The diagnostic's congestion report puts the overflow at the switch's north and south edges
+between x = 100 and 175 um, under the banks' pins: 138 in the cells at x 150 to 175 um, y 90 to
+100 um, and 153 at x 100 to 125 um, y 0 to 10 um. Of the nets named there, 4,433 entries are
+hold cells' nets, 951 ``bk*_rsp_data`` and 162 ``bk*_req_data``. Of the 8,843 hold cells in the
+database, 6,067 stand behind an input port and 5,183 within 10 um of the north or south edge
+(after the tree: 4,151, 2,995 and 2,264).
+
+Every input is budgeted from the mean clock arrival with a minimum delay of 0 (the
+specification's limit), so each input register needs its hold from the derates on both clock
+paths (about 25 to 30 ps at the fast corner), the 8 ps uncertainty and its hold time: 2,444 of
+the switch's 2,669 inputs feed only scan-flop data pins, and each took one or two cells. A
+trial that makes the buffers of those inputs delay cells at placement, so that the hold comes
+with the port's own buffer, was started at this landing (place, tree, global route and repair,
+second global route) and had not finished when the landing was made.
 
 5 Bank, sign-off
 ================
 
-(filled in below at this landing)
+With the ECO of section 3 and the slew margin, the bank (flow of commit 2733605) signed off::
+
+    SIGNOFF PASS dir_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mode, check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +36.1 ps
+     - +254.0 ps
+     - +300.8 ps
+   * - func hold
+     - +23.4 ps
+     - +13.9 ps
+     - +5.4 ps
+   * - shift setup
+     - +6.711 ns
+     - +6.793 ns
+     - +6.840 ns
+   * - shift hold
+     - +23.4 ps
+     - +13.9 ps
+     - +5.4 ps
+
+DRC: 258 rules, 0 markers; LVS: 0 shorts, 0 opens of 20,462 nets; IR drop 1.43% VDD and 1.29%
+VSS (the partition's share is 2%); power 72.0 mW on the workload at TT (register files counted
+twice, as in R13); gate-level 22 of 22; 19,654 cells, 58.2%, SLVT 4.8%. The route stage ran a
+second time after flow/lib/route.tcl gained the optional level file, which the bank has none
+of; it wrote a database of the same content, so the ECO stage was not redone. The ECO run that
+wrote the signed-off database had been stopped by hand after writing it, during its closing
+extraction, so its own report (reports/eco.txt) is empty; sign-off's figures above are the
+record of that database. The project's scan shift simulation passes on the final
+netlist (4 chains, 3,447 flops). The first sign-off of this rebuild (section 2) is the failed
+run.
 
 6 Top, north strip
 ==================

@@ -11,36 +11,37 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 ![dir_top placed, with the four banks and the switch](runs/dir_top_place_centred.png)
 
 The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS). The switch
-was still in routing at this landing (its second global route, after the route-stage repair), and
-the top has run only in trials on earlier views of the switch (section "Status" below). The RTL is frozen, and the outline is set (section 8.1 of
-the specification).
+is not routed: after its global-route repair, about 8,800 hold cells, two thirds of them on its
+input ports at the bank-facing edges, keep its second global route from converging (R15). The
+top has run only in trials on earlier views of the switch (section "Status" below). The RTL is
+frozen, and the outline is set (section 8.1 of the specification).
 
 ## Targets and results
 
 The figures come from the runs named in the last column, listed in `runs/index.rst`. The bank's
-come from the flow of commit `d730b15` on the RTL of commit `689efc1` (frozen); the switch's
-from the flow of commit `0d2b73d` for its tree and `54691ec` for its route; the top's from trial
-runs with the flows of commits `0d2b73d` to `1a64829` on the switch's tree-stage views. Timing is
-at SS with 5% OCV and the uncertainties.
+come from the flow of commit `2733605` on the RTL of commit `689efc1` (frozen), signed off at
+commit `b13dc59`; the switch's from the flow of commit `0d2b73d` for its tree and `f30a60a` to
+`2733605` for its global route; the top's from trial runs with the flows of commits `0d2b73d` to
+`debc06b` on the switch's tree-stage views. Timing is at SS with 5% OCV and the uncertainties.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| core clock, loop at stage D | 900 MHz (1.111 ns) | bank +39.5 ps setup (SS), +3.2 ps hold (FF), sign-off on the routed bank | R13 |
+| core clock, loop at stage D | 900 MHz (1.111 ns) | bank +36.1 ps setup (SS), +5.4 ps hold (FF), sign-off on the routed bank | R15 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
 | switch, after its clock tree | 1.111 ns | -23.7 ps WNS, -0.27 ns TNS, hold +9.5 ps (estimated wires; was -125.1 ps) | R12 |
-| switch, global route | 1.111 ns | -258.7 ps on routed estimates, +10.2 ps after repair; 0 overflow | R14 |
-| top, after its tree (trial) | 1.111 ns | +11.4 ps WNS, hold -56.6 ps at one register | R14 |
+| switch, global route | 1.111 ns | -258.7 ps on routed estimates, +10.2 ps after setup repair, -105.4 ps after hold repair (-39.7 ps with placement estimates, all of it behind hold cells); 0 overflow before the repair, not converged after it | R14, R15 |
+| top, after its tree (trial) | 1.111 ns | +12.9 ps WNS, hold -6.1 ps at one register (first stage aimed 60 ps early) | R15 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
 | switch utilization at start | 50% | 30.4% (row made 103.2 um tall, section 8.4 of the specification) | R08 |
 | channels between partitions | at most 12 um | 11.47 and 11.73 um | R06 |
 | outline | 1.2:1 | 339.528 x 282.940 um, 1.200, set at RTL freeze | R06 |
-| SLVT share | at most 35% | bank 4.8% (final), switch 1.4% (tree), top 2.3% (trial tree) | R13, R12, R14 |
-| global route overflow | 0 | bank 0, switch 0; top 9,057 after its tree (trial) | R13, R14 |
-| DRC, LVS | clean | bank clean; switch and top not yet routed | R13 |
-| static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS | R13 |
-| gate-level bench | every run | bank 22 of 22 (synthesized and final netlists); bank scan shift passes on its final netlist | R13 |
+| SLVT share | at most 35% | bank 4.8% (final), switch 1.6% (global route), top 2.3% (trial tree) | R15, R14 |
+| global route overflow | 0 | bank 0; switch 0 before its repair, 472 after three rounds on the repaired netlist; top 827 after its tree and fifty rounds (trial) | R15 |
+| DRC, LVS | clean | bank clean (258 rules, 0 markers); switch and top not yet routed | R15 |
+| static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS | R15 |
+| gate-level bench | every run | bank 22 of 22 (synthesized and final netlists); bank scan shift passes on its final netlist | R15 |
 | mutants caught | 85% and 70% | top 29/30, bank 29/30, switch 30/30; control 20, 20, 20 of 20 | R07, CI |
 | coverage | 90% lines and branches | top 100% and 100%; passes at every level in CI | CI |
 | cells (synthesis) | about 113,000 placed | 114,747 synthesized (bank 16,726, switch 39,039, top 8,804) | R01 |
@@ -60,21 +61,24 @@ Closed:
   passing at every level and on the bank's netlists
 - constraints by level and mode, the Tcl flow through GDS with an ECO stage on the routed
   database, scan insertion with chains ordered by clock net
-- the bank rebuilt with this landing's flow, routed and streamed to GDS with SIGNOFF PASS, its
-  figures recorded in `runs/signoff.csv`
+- the bank rebuilt with this landing's flow (global route and repair, a fresh global and
+  detailed route, the ECO), routed and streamed to GDS with SIGNOFF PASS, its figures recorded
+  in `runs/signoff.csv`
 - the switch's tree without the scan-enable chase and with a third of the hold buffers (R12),
-  and its global route with 0 overflow and setup repaired (R14)
+  and its first global route with 0 overflow and setup repaired (R14)
 - coverage in CI
 
 Open:
-- the switch's routing (restarted with the flow of `54691ec`; its second global route, after
-  the repair, was still removing overflow at its 31st round when this landing stopped it), ECO,
-  GDS and sign-off
-- the top's tree, routing, GDS and sign-off on the routed partitions' views: in trials its own
-  clock tree now meets the partitions' latency, but its global route after the tree overflows
-  in the north strip, where the pass-through's first stage needs hold delay on all 544 inputs
-  (R14); flat timing, the scan shift simulation and the IR split across the levels, which need
-  every level's final netlist
+- the switch's routing, ECO, GDS and sign-off: its second global route, on the netlist repaired
+  at the first, did not converge in a session of its own either, at 25% or 20% of each layer
+  held back; the overflow sits at the bank-facing edges, among the hold cells of its input
+  ports (R15). A trial with the input ports' buffers made delay cells was started at this
+  landing and is not finished
+- the top's tree, routing, GDS and sign-off on the routed partitions' views: in trials its
+  global route after the tree still overflows in the north strip (827 after fifty rounds with
+  the first stage aimed 60 ps early, R15); the AXI clock-gate enable register's hold at the
+  fast corner (a window of a few ps under its 900 ps input budget); flat timing, the scan shift
+  simulation and the IR split across the levels, which need every level's final netlist
 - the ECO revision and the hand-off views
 - two mutants survive, with the tests tried in `runs/r07_bench_and_mutants.rst`
 - the misses of the project's own checks and of sign-off stand in `signoff/pending`
@@ -88,7 +92,7 @@ and rumur (Debian package) for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at every level; the bank through global placement with its constraint, macro and supply checks; the floorplan and scan target check; sign-off's early run at every level; the project's own check self-tests |
-| `make dir_bank-finish` | one level through synthesis, floorplan, placement, clock tree, routing, the ECO stage on the routed database and GDS (likewise `dir_switch`, `dir_top`; each stage is redone only when its inputs' content changes) |
+| `make dir_bank-finish` | one level through synthesis, floorplan, placement, clock tree, global route with repair (`-grt`), a fresh global and detailed route (`-route`), the ECO stage on the routed database and GDS (likewise `dir_switch`, `dir_top`; each stage is redone only when its inputs' content changes; the switch's stages run at 10 threads, the rest at 4) |
 | `make dir_top-congestion` | a placed level's global route with ten rounds of rerouting, and its pictures |
 | `make model` | the Murphi models; `make model-faults` shows each check failing on a planted fault |
 | `make check-all` | four-state simulation, scan shift, flat timing, SLVT share and IR split |
