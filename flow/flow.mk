@@ -78,14 +78,15 @@ $(BUILD)/%/place.inputs: $(BUILD)/%/3_1_global.odb $(LIB)/place.tcl $(OPEN_INPUT
 # A level with its own clock tree script (the top, over hardened partitions) uses it.
 cts_script = $(firstword $(wildcard flow/$(1)/cts.tcl) $(LIB)/cts.tcl)
 
-$(BUILD)/%/cts.inputs: $(BUILD)/%/3_place.odb $$(call cts_script,$$*) $(LIB)/hold.tcl $(OPEN_INPUTS) \
+$(BUILD)/%/cts.inputs: $(BUILD)/%/3_place.odb $$(call cts_script,$$*) $(LIB)/hold.tcl $(LIB)/hold_split.tcl \
+                       $(OPEN_INPUTS) \
                        constraints/%_func.sdc FORCE
 	$(hash_inputs)
 
 # Global route and repair, then a route from the start and detailed route in
 # a session of their own; a level's own hold or block scripts count too.
 $(BUILD)/%/grt.inputs: $(BUILD)/%/4_cts.odb $(LIB)/grt.tcl $(LIB)/layers.tcl $(LIB)/hold.tcl \
-                       $(OPEN_INPUTS) constraints/%_func.sdc FORCE
+                       $(LIB)/hold_split.tcl $(OPEN_INPUTS) constraints/%_func.sdc FORCE
 	$(hash_inputs)
 
 $(BUILD)/%/route.inputs: $(BUILD)/%/5_1_grt.odb $(LIB)/route.tcl $(LIB)/layers.tcl \

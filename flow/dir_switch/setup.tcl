@@ -56,6 +56,10 @@ set place_density    0.45
 set place_options    {-routability_driven}
 set setup_margin     10
 
+# Inputs that feed only flop data pins take a delay cell as their port buffer
+# (flow/lib/place.tcl).
+set input_hold_cell  HB4xp67_ASAP7_75t_R
+
 # Chains stitched in serpentine bands of this height (um); no flop left out.
 set scan_band        10.0
 set scan_exclude     {}

@@ -22,4 +22,14 @@ proc repair_top_hold {hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 100 -max_buffer_percent 40
   repair_timing -hold -hold_margin 0 -setup_margin 5 -max_buffer_percent 40
   set_case_analysis 0 [get_ports scan_en]
+
+  # As in flow/lib/hold.tcl: setup paths taken back from hold cells.
+  if {[sta::worst_slack_cmd max] < 0} {
+    source flow/lib/hold_split.tcl
+    if {[split_hold_loads]} {
+      unset_case_analysis [get_ports scan_en]
+      repair_timing -hold -hold_margin 0 -setup_margin 5 -max_buffer_percent 40
+      set_case_analysis 0 [get_ports scan_en]
+    }
+  }
 }

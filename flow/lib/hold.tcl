@@ -21,4 +21,16 @@ proc repair_hold {hold_margin} {
   set_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -max_buffer_percent 40
   set_case_analysis 0 [get_ports scan_en]
+
+  # A setup path that now runs through a hold cell, put there for another of
+  # the driver's loads, goes back ahead of it (hold_split.tcl), and hold is
+  # repaired once more where setup allows.
+  if {[sta::worst_slack_cmd max] < 0} {
+    source flow/lib/hold_split.tcl
+    if {[split_hold_loads]} {
+      unset_case_analysis [get_ports scan_en]
+      repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -max_buffer_percent 40
+      set_case_analysis 0 [get_ports scan_en]
+    }
+  }
 }

@@ -33,6 +33,40 @@ if {[info exists direct_ports]} {
     remove_buffers {*}[lsort -unique $port_buffers]
   }
 }
+# A level that names an input_hold_cell gives that delay cell to every input
+# port whose buffer feeds only scan-flop data pins, so that the port's hold
+# comes with its own buffer. Each of the switch's inputs is budgeted from the
+# mean clock arrival with a minimum of 0 and needs 40 to 50 ps of hold at the
+# fast corner; hold repair gave 2,444 of its 2,669 inputs one or two cells
+# more, which crowded its bank-facing edges until its second global route
+# no longer converged (R15).
+if {[info exists input_hold_cell]} {
+  set hold_master [[ord::get_db] findMaster $input_hold_cell]
+  set swapped 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set port_buffer [$iterm getInst]
+      if {[[$port_buffer getMaster] getName] ne $buffer_cell} continue
+      set flops_only 1
+      set loads 0
+      foreach load [[[$port_buffer findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        incr loads
+        if {![string match SDF* [[[$load getInst] getMaster] getName]] ||
+            [[$load getMTerm] getName] ne "D"} {
+          set flops_only 0
+        }
+      }
+      if {$flops_only && $loads} {
+        $port_buffer swapMaster $hold_master
+        incr swapped
+      }
+    }
+  }
+  puts "place: $swapped input port buffers made $input_hold_cell"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
