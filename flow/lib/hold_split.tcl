@@ -25,13 +25,19 @@ proc split_hold_loads {} {
     set previous {}
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {$previous ne "" && [$pin is_load]} {
+      # Ports have no cell: a port that drives, or a load that is a port,
+      # is passed over, and so is a hold cell right behind a port, which
+      # would leave the port without its own buffer.
+      if {$previous ne "" && [$pin is_load] && ![$previous is_top_level_port] &&
+          ![$pin is_top_level_port]} {
         set driver [sta::sta_to_db_inst [$previous instance]]
-        set master [[$driver getMaster] getName]
-        if {[string match HB* $master] || [string match hold* [$driver getName]]} {
-          set input_net [[$driver findITerm A] getNet]
-          set iterm [sta::sta_to_db_pin $pin]
-          if {$input_net ne "NULL" && [$iterm getNet] ne $input_net} {
+        if {$driver ne "NULL" && ([string match HB* [[$driver getMaster] getName]] ||
+                                  [string match hold* [$driver getName]])} {
+          set input  [$driver findITerm A]
+          set iterm  [sta::sta_to_db_pin $pin]
+          set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+          if {$input_net ne "NULL" && $iterm ne "NULL" && [llength [$input_net getBTerms]] == 0 &&
+              [$iterm getNet] ne $input_net} {
             $iterm disconnect
             $iterm connect $input_net
             incr moved
