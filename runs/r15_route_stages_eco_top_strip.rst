@@ -125,10 +125,8 @@ database, 6,067 stand behind an input port and 5,183 within 10 um of the north o
 Every input is budgeted from the mean clock arrival with a minimum delay of 0 (the
 specification's limit), so each input register needs its hold from the derates on both clock
 paths (about 25 to 30 ps at the fast corner), the 8 ps uncertainty and its hold time: 2,444 of
-the switch's 2,669 inputs feed only scan-flop data pins, and each took one or two cells. A
-trial that makes the buffers of those inputs delay cells at placement, so that the hold comes
-with the port's own buffer, was started at this landing (place, tree, global route and repair,
-second global route) and had not finished when the landing was made.
+the switch's 2,669 inputs feed only scan-flop data pins, and each took one or two cells. The
+buffers of those inputs are now delay cells (section 7).
 
 5 Bank, sign-off
 ================
@@ -238,3 +236,37 @@ Its input has a 900 ps budget of the 1,111 ps cycle (the specification's limit f
 and the derates take about 28 ps of its hold and 48 ps of its setup; with cells whose delay
 grows about 1.6 times from the fast to the slow corner, the window is a few ps wide. This is
 listed as open.
+
+7 Switch, delay cells as input port buffers
+===========================================
+
+The place stage now gives the buffer of every input port that feeds only scan-flop data pins
+an HB4xp67 instead of a BUFx2 (flow/lib/place.tcl, for a level that names an
+``input_hold_cell``; the switch does), and hold repair at every stage hands a setup path back
+from a hold cell it shares (flow/lib/hold.tcl with hold_split.tcl). The first run of that tree
+stage stopped in hold_split.tcl on a path that starts at an input port (``invalid command name
+"NULL"``: a port has no cell); ports, and hold cells right behind a port, are now passed over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Switch, ten threads
+     - tree of R12
+     - this tree
+   * - input port buffers made delay cells
+     - \-
+     - 2,340
+   * - placed, functional setup (placement estimates)
+     - -3.9 ps
+     - -3.9 ps (4 endpoints, none through a delay cell)
+   * - hold repair at the tree
+     - 5,341 endpoints; 3,573 delay cells, 578 buffers
+     - 3,537 endpoints; 1,304 delay cells, 708 buffers; 3 loads handed back, 3 buffers more
+   * - after the tree
+     - 56,100 cells, 37.7%; -23.7 ps, -0.27 ns; hold +9.5 ps
+     - 53,962 cells, 37.2%; +5.6 ps, 0 ps; hold +10.0 ps
+   * - HB and hold cells behind input ports
+     - 2,995
+     - 3,224 (2,340 of them the port buffers)
+

@@ -12,24 +12,27 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS). The switch
 is not routed: after its global-route repair, about 8,800 hold cells, two thirds of them on its
-input ports at the bank-facing edges, keep its second global route from converging (R15). The
+input ports at the bank-facing edges, kept its second global route from converging; with delay
+cells as those ports' buffers it now meets setup after its tree and takes half the hold cells,
+and its second global route is being judged (R15). The
 top has run only in trials on earlier views of the switch (section "Status" below). The RTL is
 frozen, and the outline is set (section 8.1 of the specification).
 
 ## Targets and results
 
 The figures come from the runs named in the last column, listed in `runs/index.rst`. The bank's
-come from the flow of commit `2733605` on the RTL of commit `689efc1` (frozen), signed off at
-commit `b13dc59`; the switch's from the flow of commit `0d2b73d` for its tree and `f30a60a` to
-`2733605` for its global route; the top's from trial runs with the flows of commits `0d2b73d` to
+come from the flow of commit `bb616fc` on the RTL of commit `689efc1` (frozen), rebuilt from
+placement (the flows of `2733605` and `188c9ce` gave the same sign-off figures); the switch's
+from the flow of commit `bb616fc` for its tree and global route, and of `0d2b73d` to `2733605`
+for the earlier tree and second global routes of R15; the top's from trial runs with the flows of commits `0d2b73d` to
 `debc06b` on the switch's tree-stage views. Timing is at SS with 5% OCV and the uncertainties.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | core clock, loop at stage D | 900 MHz (1.111 ns) | bank +36.1 ps setup (SS), +5.4 ps hold (FF), sign-off on the routed bank | R15 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
-| switch, after its clock tree | 1.111 ns | -23.7 ps WNS, -0.27 ns TNS, hold +9.5 ps (estimated wires; was -125.1 ps) | R12 |
-| switch, global route | 1.111 ns | -258.7 ps on routed estimates, +10.2 ps after setup repair, -105.4 ps after hold repair (-39.7 ps with placement estimates, all of it behind hold cells); 0 overflow before the repair, not converged after it | R14, R15 |
+| switch, after its clock tree | 1.111 ns | +5.6 ps WNS, 0 TNS, hold +10.0 ps (estimated wires; was -23.7 ps, -0.27 ns in R12) | R15 |
+| switch, global route | 1.111 ns | +10.2 ps after setup repair on the router's wires, -126.8 ps after hold repair (the earlier tree: -105.4 ps, of which -39.7 ps with placement estimates, all of it behind hold cells); 0 overflow before the repair | R15 |
 | top, after its tree (trial) | 1.111 ns | +12.9 ps WNS, hold -6.1 ps at one register (first stage aimed 60 ps early) | R15 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
@@ -37,7 +40,7 @@ commit `b13dc59`; the switch's from the flow of commit `0d2b73d` for its tree an
 | switch utilization at start | 50% | 30.4% (row made 103.2 um tall, section 8.4 of the specification) | R08 |
 | channels between partitions | at most 12 um | 11.47 and 11.73 um | R06 |
 | outline | 1.2:1 | 339.528 x 282.940 um, 1.200, set at RTL freeze | R06 |
-| SLVT share | at most 35% | bank 4.8% (final), switch 1.6% (global route), top 2.3% (trial tree) | R15, R14 |
+| SLVT share | at most 35% | bank 4.8% (final), switch 1.7% (global route), top 2.3% (trial tree) | R15, R14 |
 | global route overflow | 0 | bank 0; switch 0 before its repair, 472 after three rounds on the repaired netlist; top 827 after its tree and fifty rounds (trial) | R15 |
 | DRC, LVS | clean | bank clean (258 rules, 0 markers); switch and top not yet routed | R15 |
 | static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS | R15 |
@@ -70,10 +73,10 @@ Closed:
 
 Open:
 - the switch's routing, ECO, GDS and sign-off: its second global route, on the netlist repaired
-  at the first, did not converge in a session of its own either, at 25% or 20% of each layer
-  held back; the overflow sits at the bank-facing edges, among the hold cells of its input
-  ports (R15). A trial with the input ports' buffers made delay cells was started at this
-  landing and is not finished
+  at the first, did not converge with the earlier tree at 25% or 20% of each layer held back;
+  the overflow sat at the bank-facing edges, among the hold cells of its input ports. The
+  flow now makes those ports' buffers delay cells; the new tree and global-route stage are
+  built, and the second global route is not yet judged (R15)
 - the top's tree, routing, GDS and sign-off on the routed partitions' views: in trials its
   global route after the tree still overflows in the north strip (827 after fifty rounds with
   the first stage aimed 60 ps early, R15); the AXI clock-gate enable register's hold at the
