@@ -168,6 +168,15 @@ total. A dash means the figure does not exist at that stage.
      - \-
      - 61,107 cells, 39.4%; 8,843 hold cells
    * - R15
+     - dir_switch
+     - delay-cell port buffers: tree, global route and repair, second global route
+     - -401.4
+     - -88,745
+     - -42.5
+     - 0 after 28 rounds
+     - \-
+     - 56,547 cells, 38.2%; +5.6 ps after the tree
+   * - R15
      - dir_top
      - trial tree and global route (switch tree-stage views)
      - +12.9

@@ -269,4 +269,29 @@ stage stopped in hold_split.tcl on a path that starts at an input port (``invali
    * - HB and hold cells behind input ports
      - 2,995
      - 3,224 (2,340 of them the port buffers)
+   * - first global route
+     - 0 overflow, 13 rounds, 14 min 9 s
+     - 0 overflow, 13 min 38 s
+   * - setup repair on the router's wires
+     - 2,880 endpoints; +10.2 ps
+     - 2,488 endpoints; +10.2 ps
+   * - hold repair on the router's wires
+     - 3,861 endpoints; 4,692 cells
+     - 2,443 endpoints; 2,280 cells, 7 loads handed back (3 hold cells removed)
+   * - after the global-route stage
+     - 61,107 cells, 39.4%; -105.4 ps, -67.0 ns; hold +10.0 ps
+     - 56,547 cells, 38.2%; -126.8 ps, -19.9 ns; hold +10.0 ps
+   * - second global route (20% held back)
+     - not converged after 50 rounds (70 min)
+     - 0 overflow after 28 rounds (17 min 43 s)
+   * - timing on the second route's wires
+     - \-
+     - -401.4 ps, -88.7 ns; hold -42.5 ps
+
+The second global route now converges, so the switch can go to detailed routing, but on its
+wires setup misses by 401.4 ps and hold by 42.5 ps: the first route's repair does not hold on
+the second route. Starting detailed routing there breaks the rule of starting it only with
+timing nearly met, so the route stage was not run at this landing. The figures after the
+global-route stage are timed with the first route's wires for the nets that kept them and
+estimates for the rest; the last row times every net on the second route.
 

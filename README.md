@@ -13,8 +13,9 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS). The switch
 is not routed: after its global-route repair, about 8,800 hold cells, two thirds of them on its
 input ports at the bank-facing edges, kept its second global route from converging; with delay
-cells as those ports' buffers it now meets setup after its tree and takes half the hold cells,
-and its second global route is being judged (R15). The
+cells as those ports' buffers it now meets setup after its tree, takes half the hold cells, and
+its second global route ends with 0 overflow, but misses setup by 401 ps on that route's wires,
+so it has not gone to detailed routing (R15). The
 top has run only in trials on earlier views of the switch (section "Status" below). The RTL is
 frozen, and the outline is set (section 8.1 of the specification).
 
@@ -32,7 +33,7 @@ for the earlier tree and second global routes of R15; the top's from trial runs 
 | core clock, loop at stage D | 900 MHz (1.111 ns) | bank +36.1 ps setup (SS), +5.4 ps hold (FF), sign-off on the routed bank | R15 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
 | switch, after its clock tree | 1.111 ns | +5.6 ps WNS, 0 TNS, hold +10.0 ps (estimated wires; was -23.7 ps, -0.27 ns in R12) | R15 |
-| switch, global route | 1.111 ns | +10.2 ps after setup repair on the router's wires, -126.8 ps after hold repair (the earlier tree: -105.4 ps, of which -39.7 ps with placement estimates, all of it behind hold cells); 0 overflow before the repair | R15 |
+| switch, global route | 1.111 ns | +10.2 ps after setup repair on the router's wires, -126.8 ps after hold repair (the earlier tree: -105.4 ps, of which -39.7 ps with placement estimates, all of it behind hold cells); 0 overflow before the repair; on the second global route -401.4 ps, -88.7 ns, hold -42.5 ps | R15 |
 | top, after its tree (trial) | 1.111 ns | +12.9 ps WNS, hold -6.1 ps at one register (first stage aimed 60 ps early) | R15 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
@@ -41,7 +42,7 @@ for the earlier tree and second global routes of R15; the top's from trial runs 
 | channels between partitions | at most 12 um | 11.47 and 11.73 um | R06 |
 | outline | 1.2:1 | 339.528 x 282.940 um, 1.200, set at RTL freeze | R06 |
 | SLVT share | at most 35% | bank 4.8% (final), switch 1.7% (global route), top 2.3% (trial tree) | R15, R14 |
-| global route overflow | 0 | bank 0; switch 0 before its repair, 472 after three rounds on the repaired netlist; top 827 after its tree and fifty rounds (trial) | R15 |
+| global route overflow | 0 | bank 0; switch 0 in both global routes (the second after 28 rounds, with delay-cell port buffers); top 827 after its tree and fifty rounds (trial) | R15 |
 | DRC, LVS | clean | bank clean (258 rules, 0 markers); switch and top not yet routed | R15 |
 | static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS | R15 |
 | gate-level bench | every run | bank 22 of 22 (synthesized and final netlists); bank scan shift passes on its final netlist | R15 |
@@ -75,8 +76,9 @@ Open:
 - the switch's routing, ECO, GDS and sign-off: its second global route, on the netlist repaired
   at the first, did not converge with the earlier tree at 25% or 20% of each layer held back;
   the overflow sat at the bank-facing edges, among the hold cells of its input ports. The
-  flow now makes those ports' buffers delay cells; the new tree and global-route stage are
-  built, and the second global route is not yet judged (R15)
+  flow now makes those ports' buffers delay cells; with them the second global route ends with
+  0 overflow, but setup misses by 401.4 ps and hold by 42.5 ps on its wires, so the repair at
+  the first route does not carry to the second (R15)
 - the top's tree, routing, GDS and sign-off on the routed partitions' views: in trials its
   global route after the tree still overflows in the north strip (827 after fifty rounds with
   the first stage aimed 60 ps early, R15); the AXI clock-gate enable register's hold at the
