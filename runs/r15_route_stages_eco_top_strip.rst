@@ -295,3 +295,17 @@ timing nearly met, so the route stage was not run at this landing. The figures a
 global-route stage are timed with the first route's wires for the nets that kept them and
 estimates for the rest; the last row times every net on the second route.
 
+On the second route 1,690 endpoints miss setup, 489 of them with a hold or delay cell on their
+path. The worst runs through a long-wire buffer whose net the second route took round the
+congestion::
+
+    place10616/Y (BUFx2_ASAP7_75t_L)        68.2    950.3
+    wire22188/Y (BUFx16f_ASAP7_75t_R)  76.0 fF   75.5   1025.8
+    _48667_/Y (AO222x2_ASAP7_75t_R)           666.7   1692.5
+    bk1_req_addr[15]$_DFF_P_/D                      1789.9   -401.4 slack
+
+and the clock moved with it: the worst hold, -42.5 ps at the fast corner, is a scan link
+(``u_bank_response1.entries[563]`` to ``[851]/SI``) with its capture clock 81 ps after its
+launch clock. The second route therefore needs either the first route's wires on the nets that
+the repair left alone, or a repair on its own wires before detailed routing; neither has run.
+
