@@ -281,7 +281,8 @@ stage stopped in hold_split.tcl on a path that starts at an input port (``invali
    * - after the global-route stage
      - 61,107 cells, 39.4%; -105.4 ps, -67.0 ns; hold +10.0 ps
      - 56,547 cells, 38.2%; -126.8 ps, -19.9 ns; hold +10.0 ps
-   * - second global route (20% held back)
+   * - second global route (20% held back; for this tree, the route stage's global route run
+       alone, with congestion allowed, outside make)
      - not converged after 50 rounds (70 min)
      - 0 overflow after 28 rounds (17 min 43 s)
    * - timing on the second route's wires

@@ -33,7 +33,7 @@ for the earlier tree and second global routes of R15; the top's from trial runs 
 | core clock, loop at stage D | 900 MHz (1.111 ns) | bank +36.1 ps setup (SS), +5.4 ps hold (FF), sign-off on the routed bank | R15 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
 | switch, after its clock tree | 1.111 ns | +5.6 ps WNS, 0 TNS, hold +10.0 ps (estimated wires; was -23.7 ps, -0.27 ns in R12) | R15 |
-| switch, global route | 1.111 ns | +10.2 ps after setup repair on the router's wires, -126.8 ps after hold repair (the earlier tree: -105.4 ps, of which -39.7 ps with placement estimates, all of it behind hold cells); 0 overflow before the repair; on the second global route -401.4 ps, -88.7 ns, hold -42.5 ps | R15 |
+| switch, global route | 1.111 ns | +10.2 ps after setup repair on the router's wires, -126.8 ps after hold repair (the earlier tree: -105.4 ps, of which -39.7 ps with placement estimates, all of it behind hold cells); 0 overflow before the repair; on the second global route (the route stage's global route run alone) -401.4 ps, -88.7 ns, hold -42.5 ps | R15 |
 | top, after its tree (trial) | 1.111 ns | +12.9 ps WNS, hold -6.1 ps at one register (first stage aimed 60 ps early) | R15 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
