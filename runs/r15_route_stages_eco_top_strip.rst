@@ -161,7 +161,8 @@ With the ECO of section 3 and the slew margin, the bank (flow of commit 2733605)
      - +13.9 ps
      - +5.4 ps
 
-DRC: 258 rules, 0 markers; LVS: 0 shorts, 0 opens of 20,462 nets; IR drop 1.43% VDD and 1.29%
+DRC: 258 rules, no marker judged (the deck ran on 36 of the die's 112 windows; 12,685
+markers in 14 rules that stock blocks break too are not judged); LVS: 0 shorts, 0 opens of 20,462 nets; IR drop 1.43% VDD and 1.29%
 VSS (the partition's share is 2%); power 72.0 mW on the workload at TT (register files counted
 twice, as in R13); gate-level 22 of 22; 19,654 cells, 58.2%, SLVT 4.8%. The route stage ran a
 second time after flow/lib/route.tcl gained the optional level file, which the bank has none

@@ -43,7 +43,7 @@ for the earlier tree and second global routes of R15; the top's from trial runs 
 | outline | 1.2:1 | 339.528 x 282.940 um, 1.200, set at RTL freeze | R06 |
 | SLVT share | at most 35% | bank 4.8% (final), switch 1.7% (global route), top 2.3% (trial tree) | R15, R14 |
 | global route overflow | 0 | bank 0; switch 0 in both global routes (the second after 28 rounds, with delay-cell port buffers); top 827 after its tree and fifty rounds (trial) | R15 |
-| DRC, LVS | clean | bank clean (258 rules, 0 markers); switch and top not yet routed | R15 |
+| DRC, LVS | clean | bank clean (258 rules, no marker judged; sign-off leaves out 14 rules that stock blocks break too); switch and top not yet routed | R15 |
 | static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS | R15 |
 | gate-level bench | every run | bank 22 of 22 (synthesized and final netlists); bank scan shift passes on its final netlist | R15 |
 | mutants caught | 85% and 70% | top 29/30, bank 29/30, switch 30/30; control 20, 20, 20 of 20 | R07, CI |
