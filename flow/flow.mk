@@ -86,7 +86,8 @@ $(BUILD)/%/cts.inputs: $(BUILD)/%/3_place.odb $$(call cts_script,$$*) $(LIB)/hol
 # Global route and repair, then detailed route on its guides in a session of
 # its own; a level's own hold or block scripts count too.
 $(BUILD)/%/grt.inputs: $(BUILD)/%/4_cts.odb $(LIB)/grt.tcl $(LIB)/layers.tcl $(LIB)/hold.tcl \
-                       $(LIB)/hold_split.tcl $(OPEN_INPUTS) constraints/%_func.sdc FORCE
+                       $(LIB)/hold_split.tcl $(OPEN_INPUTS) constraints/%_func.sdc \
+                       $$(wildcard flow/$$*/hold.tcl) FORCE
 	$(hash_inputs)
 
 $(BUILD)/%/route.inputs: $(BUILD)/%/5_1_grt.odb $(LIB)/route.tcl $(LIB)/layers.tcl \
@@ -95,7 +96,7 @@ $(BUILD)/%/route.inputs: $(BUILD)/%/5_1_grt.odb $(LIB)/route.tcl $(LIB)/layers.t
 
 $(BUILD)/%/eco.inputs: $(BUILD)/%/5_route.odb $(LIB)/eco.tcl $(LIB)/extract.tcl $(LIB)/hold.tcl \
                        $(LIB)/hold_split.tcl $(OPEN_INPUTS) \
-                       constraints/%_func.sdc FORCE
+                       constraints/%_func.sdc $$(wildcard flow/$$*/hold.tcl) FORCE
 	$(hash_inputs)
 
 $(BUILD)/%/finish.inputs: $(BUILD)/%/5_2_eco.odb $(LIB)/finish.tcl $(LIB)/gds.py $(LIB)/picture.py \
