@@ -368,11 +368,62 @@ global_connect
 # The first stage's output wires leave the repair's reach only up to here
 # (flow/dir_top/floorplan.tcl). The global-route stage buffers those whose
 # routed wire breaks the slew limit, where the router has taken them.
+set stage_nets {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] && [string match pt_stage1* [$net getName]]} {
     $net setDoNotTouch 0
+    lappend stage_nets $net
   }
 }
+
+# ----------------------------------------------------------------------------
+# Pass-through repeaters
+# ----------------------------------------------------------------------------
+
+# Each first-stage wire gets a repeater in the north channel, under its bit.
+# Extracted, a routed wire of about 280 um carried 77 fF among its M7
+# neighbours (0.27 fF/um, where the estimate takes 0.15), and 245 of the 544
+# second-stage inputs saw 540 to 740 ps of slew against 320 ps in a trial;
+# the global-route stage had buffered only the 248 wires that its estimate
+# flagged, and the ECO's 560 new buffers then kept the global router from
+# converging (R17). The repeater leaves 80 um to the inverter and 200 um to
+# the second stage.
+set dbu        [$block getDbUnitsPerMicron]
+set switch_box [[$block findInst u_switch] getBBox]
+set north_edge {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] > [$switch_box yMax]} {
+    lappend north_edge [$box yMin]
+  }
+}
+set channel_y [expr {([$switch_box yMax] + [tcl::mathfunc::min {*}$north_edge]) / 2.0 / $dbu}]
+set repeater  BUFx16f_ASAP7_75t_$base_suffix
+set repeated  0
+foreach pin [get_pins -of_objects [get_cells pt_out*] -filter "lib_pin_name == D"] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net ni $stage_nets} continue
+  regexp {\[(\d+)} [$net getName] -> bit
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $repeater -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] $channel_y] \
+    -buffer_name pt_repeater_$bit -net_name pt_repeated_$bit
+  incr repeated
+}
+puts "pass-through repeaters: $repeated of [llength $stage_nets] wires, at y $channel_y um"
+if {$repeated != [llength $stage_nets]} {
+  error "[llength $stage_nets] first-stage wires, $repeated repeated"
+}
+
+# The scan controls are constants in the functional mode, so their nets get
+# no slew repair there; the AXI clock gate's scan_mode input saw 915 to
+# 1,037 ps in a trial. They are repaired here with both free.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+check_placement
 
 # ----------------------------------------------------------------------------
 # Reports and database

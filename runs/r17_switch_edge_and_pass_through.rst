@@ -1,0 +1,192 @@
+===================================================
+R17 Switch edge density and the pass-through wires
+===================================================
+
+1 Switch, hold cells on the global router's wires
+=================================================
+
+In R16 the switch's detailed route stopped converging at the north edge, where hold cells,
+input port buffers and port registers filled 79% of two 10 um bins. A trial with soft
+blockages along both edges (R16, section 5) halved the flops there but still put 3,565 hold
+cells at the edges. Its databases were read again here, outside make, with the flow's views
+and SDC.
+
+Hold cells by the port group they follow, in the trial's ``5_1_grt.odb`` (a hold cell on an
+internal path counts as internal):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Source
+     - hold cells
+   * - bank 0, 1, 2 responses (``bk0_rsp`` to ``bk2_rsp``)
+     - 774, 1,255, 1,181
+   * - bank 3 responses
+     - 6
+   * - agent requests
+     - 1,257
+   * - internal
+     - 2,679
+
+A bank 1 response bit (``bk1_rsp_data[251]`` to ``u_bank_response1.in_data_q[251]``) was
+timed on the tree stage's database, first on the placement estimate and then after a global
+route in the same session:
+
+.. code-block:: text
+
+   placement estimate   fast hold   +7.7 ps   capture clock 241.3 ps   slow 367.6 ps
+   global route         fast hold  -51.7 ps   capture clock 297.0 ps   slow 446.0 ps
+     clkbuf_1_0_0_core_clk/Y -> clkbuf_leaf_4_core_clk/A   wire 16.3 -> 71.5 ps, slew 62 -> 218 ps
+
+The register sits behind the response unit's clock gate, on the tree that the builder makes
+for the clock gates. Its upper net ``clknet_1_0_0_core_clk`` joins seven pins across 94 by
+51 um, and the router's Steiner tree takes the leaf buffer 45 um from the driver by way of
+x = 70 um and y = 85 um, about 120 um of M4 to M6. The reference register of the port budgets
+sits on the ungated tree and moved by 2 ps, so the gated branch arrives some 56 ps later at
+the fast corner than the tree stage balanced it for. Reading the SDC again after the global
+route picked another reference register at the same arrival (211.1 against 210.6 ps, early),
+so that was not taken up.
+
+Each input then took a chain of BUFx2, 11.5 ps each at the fast corner and 22 ps at the slow
+one, ahead of and behind its HB4xp67 port buffer (46.4 and 80.1 ps on these short nets): five
+or six buffers where one more delay cell would do. The first pass of the shared hold repair
+allows delay cells only where 200 ps of setup remain, which these inputs (about 228 ps before
+repair) do not keep after a delay cell.
+
+Fix (commit f3d692d): the switch's floorplan keeps the soft bands of the trial, 5 um deep along
+the north and south core edges (flow/dir_switch/floorplan.tcl), and the switch repairs hold at
+the global-route and ECO stages with a hold script of its own (flow/dir_switch/hold.tcl), which
+adds a second delay-cell pass down to 100 ps of setup ahead of the buffers. The bank's stages
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Switch, global-route stage
+     - baseline (flow of bb616fc)
+     - edge trial (R16)
+     - flow of f3d692d
+   * - hold cells added by the stage
+     - 2,118
+     - 3,595 (1,231 + 2,364)
+     - 1,278 (456 + 562 + 258 + 2)
+   * - hold cells within 10 um of an edge
+     - 2,124
+     - 3,565
+     - 1,290
+   * - flops within 10 um of an edge
+     - 2,698
+     - 1,295
+     - 1,295
+   * - densest 10 um bin
+     - 79%
+     - 71%
+     - 59%
+   * - setup WNS / hold WNS after the repair, before legalization
+     - -126.8 ps / +10.0 ps
+     - +10.0 ps, TNS 0 / +10.0 ps
+     - +10.0 ps, TNS 0 / +10.0 ps
+   * - cells, utilization
+     - not counted
+     - 59,572, 39.1%
+     - 56,761, 38.4%
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+The stages up to the tree repeat the trial exactly (tree stage: -6.6 ps, hold +9.8 ps, 54,397
+cells). The gate tree's own skew on routed wires is not repaired: the tree builder still
+balances it on the placement estimate, and the 1,278 hold cells pay for it.
+
+2 Switch, detailed route
+========================
+
+The route stage (flow of f3d692d, ten threads) routed the switch along the global-route
+stage's guides in 1 h 09 min 44 s, with a peak of 32.6 GB. The router's counts after each
+iteration, against R16's run on the baseline's guides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12 12
+
+   * - Run
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 to 64
+   * - R16, flow of 9f293f7
+     - 53,220
+     - 19,579
+     - 16,303
+     - stopped
+     -
+     -
+     -
+   * - R17, flow of f3d692d
+     - 41,322
+     - 10,249
+     - 8,540
+     - 540
+     - 71
+     - 18
+     - 10, then 2
+
+The two left are M3 spacing between the core_clk pin and two status pins beside it on the
+south edge::
+
+    violation type: Metal Spacing
+        srcs: net:core_clk net:sts_conflicts[25]
+        bbox = (174.9780, 0.0000) - (174.9960, 0.1250) on Layer M3
+    violation type: Metal Spacing
+        srcs: net:core_clk net:sts_conflicts[31]
+        bbox = (175.0140, 0.0000) - (175.0320, 0.1250) on Layer M3
+
+The routed wires total 1,068,886 um with 914,979 vias (M2 179,990, M3 308,425, M4 279,950,
+M5 145,943, M6 154,576 um).
+
+3 Top, pass-through slew and the ECO's global route
+===================================================
+
+The top trial of R16 (switch's global-route views of R16, bank's final views) was extracted
+after its detailed route. With scan_en free, 264 pins broke the 320 ps slew limit, 245 of them
+second-stage D pins of the pass-through at 540 to 737 ps, and the AXI clock gate's scan_mode
+input at 915 to 1,037 ps (scan_mode is a constant in the functional mode, so no repair saw its
+net). The first stage's 544 wires were driven by 295 INVx4 inverters, 238 BUFx16f and 10
+BUFx12f repeaters that the global-route stage had put at y = 196.8 um, and one BUFx3.
+
+.. code-block:: text
+
+   Net pt_stage1[333]   INVx4_ASAP7_75t_L (179, 278) -> pt_out[333] D (177, 3)
+    Wire capacitance: 77.23 fF       274.7 um of M7 guides (0.27 fF/um; the estimate takes 0.147)
+
+The wire sets the slew: with every INVx4 swapped for an INVx13 on the same parasitics, the
+worst fell only from 737 to 647 ps and 226 pins still missed. The ECO stage then inserted 560
+buffers in 295 nets (``RSZ-0038``), legalization moved one 48.8 um, and the router's
+incremental global route was still running after 30 minutes (R16). A variant of the ECO that
+routed every net globally from the start after the repair (outside make, four threads) ran 39
+extra rounds in 15 minutes without reaching 0 overflow and was stopped: the ECO's repair, not
+the router's mode, is what has to shrink.
+
+Fix (flow/dir_top/cts.tcl): when the tree stage frees the first stage's wires, each gets a
+BUFx16f repeater in the north channel under its bit (80 um from the inverter, 200 um from the
+second stage), and the scan controls' nets are repaired for slew with scan_en and scan_mode
+free. A top trial on the switch's new global-route views (section 1) and the bank's final views
+gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Result
+   * - tree
+     - 543 repeaters at y = 201.5 um; slew repair 48 buffers in 31 nets; setup -2.2 ps, hold -6.3 ps
+   * - global route
+     - 0 overflow; slew repair 46 buffers in 45 nets; setup +11.4 ps, TNS 0, hold -2.2 ps;
+       15,476 cells, 72.5%, SLVT 4.3%
