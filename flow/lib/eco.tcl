@@ -187,7 +187,11 @@ if {[info exists split_loads]} {
 destroy_wires $changed
 puts "eco: [dict size $changed] nets to route again"
 puts $channel "nets routed again [dict size $changed]"
-global_route -end_incremental
+
+# The incremental route may end with some overflow, which the detailed
+# router clears: on the switch, with 14,423 nets to route again, the router
+# was still ripping up nets round its congestion after 22 minutes (R17).
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 
 # Where the router still stops on a pin without access, the nets of the cells
 # around that pin lose their wires too, within a wider reach each time; after
