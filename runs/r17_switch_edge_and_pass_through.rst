@@ -190,3 +190,18 @@ gave:
    * - global route
      - 0 overflow; slew repair 46 buffers in 45 nets; setup +11.4 ps, TNS 0, hold -2.2 ps;
        15,476 cells, 72.5%, SLVT 4.3%
+   * - detailed route
+     - 0 violations after 8 iterations (7,791, 1,218, 880, 105, 16, 15, 15, 0), 39 min 56 s at
+       four threads, 497,224 um, peak 13.8 GB
+   * - ECO, extracted before
+     - setup -3.9 ps, hold -3.9 ps; 42 pins over the slew limit with scan_en free (264 in R16),
+       37 of them second-stage D pins at 321 to 435 ps, none on the scan controls
+   * - ECO repair
+     - 92 buffers in 92 nets, 93 cells new or resized, 228 nets routed again (565 cells and
+       1,289 nets in R16); the incremental global route ended at once
+
+The ECO's detailed route was stopped in its first iteration (5,683 violations after iteration
+0), because the switch's ECO beside it needed the memory (section 4). The repeater leaves some
+200 um of M7 to the second stage, and 37 of those wires still break the limit by up to 115 ps
+before the ECO; a second repeater in the south channel would halve that length. The top has
+not yet run on the switch's routed views.

@@ -83,3 +83,8 @@ set clock_layers     M4-M6
 # ----------------------------------------------------------------------------
 
 set gds_allow_empty  {}
+
+# The ECO routes again only the nets of the cells that it changes: with the
+# nets of their neighbours as well, 586 cells gave 14,423 nets, and the
+# detailed router started from 64,740 violations.
+set eco_neighbours   0

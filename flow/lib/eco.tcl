@@ -161,7 +161,9 @@ proc destroy_wires {nets} {
 # The nets of new, resized or moved cells lose their wires and are routed
 # again, and so do the nets of the cells beside them: with their wires left
 # in place, the router found no access to a neighbour's pin next to a new
-# cell (DRT-1231 on a bank scan-enable pin) and stopped.
+# cell (DRT-1231 on a bank scan-enable pin) and stopped. A level may leave
+# the neighbours to the retries below (eco_neighbours 0).
+set neighbours [expr {[info exists eco_neighbours] ? $eco_neighbours : 1}]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -175,7 +177,9 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
-  set changed [dict merge $changed [nets_near $inst 1.0]]
+  if {$neighbours} {
+    set changed [dict merge $changed [nets_near $inst 1.0]]
+  }
 }
 # Cells whose loads moved ahead of a hold cell (hold_split.tcl) keep their
 # master and place, but one of their nets changed.
