@@ -230,6 +230,33 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 0 (detailed route, 67 min); ECO stopped in its incremental global route
      - 15,186 cells; extracted +17.2 ps, hold -10.8 ps before the ECO
+   * - R17
+     - dir_switch
+     - edge bands and own hold repair, to the global-route stage
+     - +10.0
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 56,761 cells, 38.4%; 1,290 hold cells at the edges, densest bin 59%
+   * - R17
+     - dir_switch
+     - detailed route on the stage's guides
+     - -101.3 extracted
+     - \-
+     - +1.5 extracted
+     - 0
+     - 2 (M3 spacing at the core_clk pin), 1 h 10 min at ten threads
+     - 56,761 cells
+   * - R17
+     - dir_top
+     - trial: pass-through repeaters, to detailed route and the ECO's repair (switch's R17 global-route views)
+     - +11.4 (global route); -3.9 extracted
+     - 0
+     - -2.2; -3.9 extracted
+     - 0
+     - 0 (detailed route, 40 min)
+     - 15,476 cells, 72.5%; 42 slew misses extracted (264 in R16)
 
 2 Records
 =========
@@ -270,3 +297,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Route in two stages, ECO repairs, top strip <r15_route_stages_eco_top_strip.rst>`__
    * - R16
      - `Detailed route on stored guides <r16_route_on_guides.rst>`__
+   * - R17
+     - `Switch edge density and the pass-through wires <r17_switch_edge_and_pass_through.rst>`__

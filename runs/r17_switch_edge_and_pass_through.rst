@@ -89,7 +89,7 @@ are unchanged.
      - +10.0 ps, TNS 0 / +10.0 ps
      - +10.0 ps, TNS 0 / +10.0 ps
    * - cells, utilization
-     - not counted
+     - 56,547, 38.2%
      - 59,572, 39.1%
      - 56,761, 38.4%
    * - overflow
@@ -198,10 +198,45 @@ gave:
        37 of them second-stage D pins at 321 to 435 ps, none on the scan controls
    * - ECO repair
      - 92 buffers in 92 nets, 93 cells new or resized, 228 nets routed again (565 cells and
-       1,289 nets in R16); the incremental global route ended at once
+       1,289 nets in R16); the incremental global route ended
 
 The ECO's detailed route was stopped in its first iteration (5,683 violations after iteration
 0), because the switch's ECO beside it needed the memory (section 4). The repeater leaves some
 200 um of M7 to the second stage, and 37 of those wires still break the limit by up to 115 ps
 before the ECO; a second repeater in the south channel would halve that length. The top has
 not yet run on the switch's routed views.
+
+4 Switch, ECO
+=============
+
+The ECO stage extracted the routed switch in a session of its own and timed it: setup -101.3
+ps (896 endpoints, worst ``wb_data[219]``), hold +1.5 ps. Its repair with scan_en free found
+509 slew misses and put 421 buffers in 491 nets (36 cells resized), repaired setup to +0.3 ps
+on the extracted wires (110 cells resized, 10 buffers) and hold to +1.5 ps (11 buffers): 586
+cells new or resized, legalized within 2.7 um.
+
+The first version of the stage routed again the nets of every cell within 1 um of those,
+14,423 nets. Its incremental global route was still ripping up nets round its congestion after
+22 minutes and was stopped; bounded to five rounds with the overflow allowed
+(``-allow_congestion -congestion_iterations 5``, commit af8bf08), it ended within minutes, and the
+detailed route began with 64,740 violations (35,884 to 48,837 during its second iteration). It
+was then killed for memory, at 34.8 GB beside the top trial's ECO (14 GB):
+
+.. code-block:: text
+
+   Out of memory: Killed process 23927 (openroad.bin) total-vm:35733240kB, anon-rss:34791724kB
+
+The switch now routes again only the nets of the changed cells (``eco_neighbours 0`` in its
+settings, commit 39eafe1), 1,379 nets, and leaves the neighbours to the stage's retries on a
+pin without access. Its detailed route went 35,673 and 2,468 violations after iterations 0 and
+1, then stopped on
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank_response1.entries\[668\]$_DFF_P_/SE does not have access point
+   eco: detailed_route stopped (DRT-1231); 150 nets within 2.0 um routed again
+   [ERROR DRT-1231] Pin u_bank_response1.in_data_q\[224\]$_DFF_P_/SE does not have access point
+   eco: detailed_route stopped (DRT-1231); 329 nets within 4.0 um routed again
+
+Each retry routes the whole block again from its first iteration (38,437 and 4,984 violations
+in the second try).
