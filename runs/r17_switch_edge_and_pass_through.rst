@@ -237,6 +237,10 @@ pin without access. Its detailed route went 35,673 and 2,468 violations after it
    eco: detailed_route stopped (DRT-1231); 150 nets within 2.0 um routed again
    [ERROR DRT-1231] Pin u_bank_response1.in_data_q\[224\]$_DFF_P_/SE does not have access point
    eco: detailed_route stopped (DRT-1231); 329 nets within 4.0 um routed again
+   [ERROR DRT-1231] Pin u_ingress0.data_entries\[273\]$_DFF_P_/SI does not have access point
+   eco: detailed_route stopped (DRT-1231); 1232 nets within 8.0 um routed again
 
-Each retry routes the whole block again from its first iteration (38,437 and 4,984 violations
-in the second try).
+Each retry routes the whole block again from its first iteration, about 35 minutes a try at
+ten threads: 38,437 and 4,984 violations after iterations 0 and 1 in the second try, 41,605
+and 7,333 in the third, 44,644 after iteration 0 in the fourth. Every stop came in the third
+iteration, at a scan pin (SE or SI) of a flop in the crowded bank-facing rows.
