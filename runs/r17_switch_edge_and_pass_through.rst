@@ -244,3 +244,22 @@ Each retry routes the whole block again from its first iteration, about 35 minut
 ten threads: 38,437 and 4,984 violations after iterations 0 and 1 in the second try, 41,605
 and 7,333 in the third, 44,644 after iteration 0 in the fourth. Every stop came in the third
 iteration, at a scan pin (SE or SI) of a flop in the crowded bank-facing rows.
+
+The fourth try passed that iteration (44,644, 9,125 and 7,856 violations after iterations 0 to
+2) but stalled at 6,410 from its fifth iteration on, with no change through its 54th, and was
+stopped there, 2 h 44 min into the stage. Its last count by type and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    128      0     87      0    109      0
+    EOL                  0    327      0    130      0     42      0     24      0      4
+    Metal Spacing      351    844      0    513      0     70      0     15      0      3
+    Short                0    899     22    302      0    164      0     99      2     16
+    eolKeepOut           0   1698      0    352      0    170      0    117      0     15
+
+The switch therefore has a routed database from the route stage (2 violations) but no ECO
+database, GDS or sign-off run. The retries destroy the wires of more and more nets (150, 329
+and 1,232) but keep their guides from before the repair, and the stalled count suggests that
+the last ones no longer fit them; that was not examined. Next: repair the slew misses (509
+with scan_en free, most of the ECO's cells) at the global-route stage, where the router still
+places their buffers, so that the ECO has little to do; and route the ECO's changed nets
+globally again after each retry.

@@ -14,7 +14,9 @@ The design is **not signed off**. The bank passes every sign-off check (SIGNOFF 
 switch is now routed in detail: with soft bands along its bank-facing edges and a hold repair
 of its own, its densest 10 um bin fell from 79% to 59% of cells, and the route stage ended with
 2 violations (M3 spacing at its core_clk pin) after 1 h 10 min, where it had been stopped at
-16,303 (R17). Its ECO stage, GDS and sign-off are not finished. In trials, the top meets timing
+16,303 (R17). Its ECO stage did not finish (its detailed route stopped three times on pins
+without access and then stalled at 6,410 violations), so the switch has no GDS or sign-off run
+yet. In trials, the top meets timing
 at its global-route stage and routes with 0 violations on the switch's global-route views, and
 a repeater on each pass-through wire cut its slew misses from 264 to 42 (R17). The RTL is
 frozen, and the outline is set (section 8.1 of the specification).
@@ -83,8 +85,10 @@ Closed:
 Open:
 - the switch's ECO, GDS and sign-off. Extracted after its detailed route, setup missed by
   101.3 ps (hold +1.5 ps); the ECO's repair met both on the extracted wires with 586 cells new
-  or resized, but its detailed route stopped twice in pin access at scan-enable pins beside
-  new cells (DRT-1231) and started again each time (R17). The 2 router violations sit at the
+  or resized, but its detailed route stopped three times in pin access at scan pins beside
+  new cells (DRT-1231), started again from its first iteration each time, and its fourth try
+  stalled at 6,410 violations; it was stopped (R17). Next: the 509 slew misses, most of the
+  ECO's cells, repaired at the global-route stage. The 2 router violations sit at the
   core_clk pin on the south edge, between it and two status pins. The clock gates' branches
   arrive up to 56 ps late on the router's wires against the tree stage's balance, which the
   hold cells pay for; the tree itself is not mended (R17)
