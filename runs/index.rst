@@ -257,6 +257,15 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 0 (detailed route, 40 min)
      - 15,476 cells, 72.5%; 42 slew misses extracted (264 in R16)
+   * - R17
+     - dir_switch
+     - ECO: repair met on extracted wires, detailed route stopped three times on DRT-1231, stalled at 6,410; stopped
+     - +0.3 after the repair (extracted wires)
+     - 0
+     - +1.5
+     - \-
+     - 6,410 (ECO's detailed route, stalled)
+     - 586 cells new or resized
 
 2 Records
 =========
