@@ -149,6 +149,8 @@ south edge::
 
 The routed wires total 1,068,886 um with 914,979 vias (M2 179,990, M3 308,425, M4 279,950,
 M5 145,943, M6 154,576 um).
+The routed database's picture is runs/dir_switch_route.png, drawn by flow/lib/route_picture.tcl
+(power and ground nets hidden).
 
 3 Top, pass-through slew and the ECO's global route
 ===================================================
