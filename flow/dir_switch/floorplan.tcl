@@ -92,8 +92,17 @@ foreach {agent edge outer inner} [list \
 set center  [expr {$die_width / 2}]
 set clear   [expr {[pass_band_width] / 2 + 2.0}]
 place_group [port_group wb_*] bottom [expr {$center - $clear - 50.0}] [expr {$center - $clear}]
-set_io_pin_constraint -pin_names [concat [port_group core_*] [port_group cfg_*] [port_group sts_*]] \
-  -region [pin_region bottom [expr {$center + $clear}] [expr {$center + $clear + 25.0}]]
+# The clock pin goes first, on M5, a vertical layer of the clock's routing,
+# and the rest of the group 1 um east of it: on M3 between two status pins one
+# track either side, its wire's climb to M4 left two M3 spacing violations
+# against them that the detailed router kept to the end (run R17).
+set clock_x [expr {$center + $clear + 0.5}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.0] \
+  -pin_size {0.024 0.084} -force_to_die_boundary
+set_io_pin_constraint \
+  -pin_names [concat [lsearch -all -inline -not [port_group core_*] core_clk] \
+                     [port_group cfg_*] [port_group sts_*]] \
+  -region [pin_region bottom [expr {$clock_x + 1.0}] [expr {$clock_x + 26.0}]]
 set_io_pin_constraint -pin_names [port_group scan_*] \
   -region [pin_region top [expr {$center - $clear - 25.0}] [expr {$center - $clear}]]
 
