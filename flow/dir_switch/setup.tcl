@@ -78,6 +78,12 @@ set hold_margin      10
 set signal_layers    M2-M6
 set clock_layers     M4-M6
 
+# Slew and capacitance are repaired on the global router's wires with 30% to
+# spare and scan_en free (flow/lib/grt.tcl): 224 ps there, times the 1.43
+# that nine in ten of the scan-enable pins that missed after the route stayed
+# under (run R17), gives the 320 ps limit.
+set grt_slew_margin  30
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

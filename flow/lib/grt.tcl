@@ -21,6 +21,21 @@ global_route -congestion_report_file $build/reports/congestion_grt.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_design
+
+# A level that names grt_slew_margin (percent) repairs slew and capacitance
+# once more with that margin and with scan_en free. On the switch's routed
+# wires the extracted slew ran a median 1.15 times the router's estimate on
+# scan-enable pins and 1.42 times on functional pins (up to 1.75 for one in
+# ten; on the one net taken apart, 279 vias gave 4.7 of its 7.9 kOhm), and its
+# scan-enable nets, constant in the functional mode, went unrepaired here (488
+# ps on the router's wires): after the detailed route 1,025 pins missed the
+# slew limit (run R17), and the ECO's 421 buffers for them kept its detailed
+# route from finishing.
+if {[info exists grt_slew_margin]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $setup_margin
 if {[file exists flow/$::env(LEVEL)/hold.tcl]} {
   source flow/$::env(LEVEL)/hold.tcl
