@@ -415,6 +415,34 @@ if {$repeated != [llength $stage_nets]} {
   error "[llength $stage_nets] first-stage wires, $repeated repeated"
 }
 
+# A second repeater in the south channel, between the switch and the south
+# banks, halves the 200 um that the first one drives. With the first alone,
+# 37 second-stage inputs still saw 321 to 435 ps of slew on the extracted
+# wires in a trial (R17).
+set south_edge {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMax] < [$switch_box yMin]} {
+    lappend south_edge [$box yMax]
+  }
+}
+set south_y   [expr {([$switch_box yMin] + [tcl::mathfunc::max {*}$south_edge]) / 2.0 / $dbu}]
+set repeater  BUFx6f_ASAP7_75t_$base_suffix
+set repeated  0
+foreach pin [get_pins -of_objects [get_cells pt_out*] -filter "lib_pin_name == D"] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {![regexp {^pt_repeated_(\d+)$} [$net getName] -> bit]} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $repeater -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] $south_y] \
+    -buffer_name pt_repeater_south_$bit -net_name pt_repeated_south_$bit
+  incr repeated
+}
+puts "pass-through repeaters, south: $repeated of [llength $stage_nets] wires, at y $south_y um"
+if {$repeated != [llength $stage_nets]} {
+  error "[llength $stage_nets] first-stage wires, $repeated repeated in the south channel"
+}
+
 # The scan controls are constants in the functional mode, so their nets get
 # no slew repair there; the AXI clock gate's scan_mode input saw 915 to
 # 1,037 ps in a trial. They are repaired here with both free.
