@@ -94,3 +94,6 @@ set gds_allow_empty  {}
 # nets of their neighbours as well, 586 cells gave 14,423 nets, and the
 # detailed router started from 64,740 violations.
 set eco_neighbours   0
+
+# New and resized cells keep a free site either side (flow/lib/eco.tcl).
+set eco_padding      1

@@ -106,6 +106,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A level that names eco_padding keeps that many free sites either side of
+# each new or resized cell. The switch's ECO route stopped on DRT-1231 at the
+# scan pins of three unchanged flops among its new cells (R17), and a fresh
+# route of the bank's final database stops at the same scan-enable pin as
+# its ECO did, so the loss of access comes with the placement.
+if {[info exists eco_padding] && $eco_padding > 0} {
+  foreach inst $changed_cells {
+    dpl::set_padding_inst $inst $eco_padding $eco_padding
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
