@@ -7,9 +7,10 @@ SHELL            := /bin/bash
 
 BUILD            ?= build
 THREADS          ?= 4
-# The switch's stages ran at 10 threads; a level's results repeat exactly only
-# at the thread count that made them.
+# The switch's stages ran at 10 threads and the top's at 8; a level's results
+# repeat exactly only at the thread count that made them.
 THREADS_dir_switch ?= 10
+THREADS_dir_top    ?= 8
 FLOW_HOME        ?= /opt/orfs/flow
 YOSYS            ?= yosys
 OPENROAD         ?= openroad

@@ -112,7 +112,7 @@ and rumur (Debian package) for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at every level; the bank through global placement with its constraint, macro and supply checks; the floorplan and scan target check; sign-off's early run at every level; the project's own check self-tests |
-| `make dir_bank-finish` | one level through synthesis, floorplan, placement, clock tree, global route with repair (`-grt`), detailed route along its guides (`-route`), the ECO stage on the routed database and GDS (likewise `dir_switch`, `dir_top`; each stage is redone only when its inputs' content changes; the switch's stages run at 10 threads, the rest at 4) |
+| `make dir_bank-finish` | one level through synthesis, floorplan, placement, clock tree, global route with repair (`-grt`), detailed route along its guides (`-route`), the ECO stage on the routed database and GDS (likewise `dir_switch`, `dir_top`; each stage is redone only when its inputs' content changes; the switch's stages run at 10 threads, the top's at 8 and the bank's at 4) |
 | `make dir_top-congestion` | a placed level's global route with ten rounds of rerouting, and its pictures |
 | `make model` | the Murphi models; `make model-faults` shows each check failing on a planted fault |
 | `make check-all` | four-state simulation, scan shift, flat timing, SLVT share and IR split |
