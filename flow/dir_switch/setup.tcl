@@ -97,3 +97,6 @@ set eco_neighbours   0
 
 # New and resized cells keep a free site either side (flow/lib/eco.tcl).
 set eco_padding      1
+
+# Threshold-voltage swaps keep their place and wires (flow/lib/eco.tcl).
+set eco_swap_in_place 1

@@ -97,11 +97,56 @@ if {[llength $changed_cells] == 0 && !([info exists split_loads] && [llength $sp
   exit
 }
 
-# Unchanged cells are locked for legalization, so that only new and resized
-# cells move.
+# A level that sets eco_swap_in_place keeps a cell whose new master has the
+# old one's size and pin shapes (a threshold-voltage swap) where it stands,
+# with its wires. On the switch 103 of the ECO's 112 resized cells were such
+# swaps, and their nets, routed again through the row's crowded middle, came
+# out longer (net13547: 168 um and 65 vias before, 226 um and 211 vias after,
+# over a span of 100 um); setup went from -105.5 ps before the ECO to
+# -212.3 ps after it (R18).
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$old getMTerms]] == [llength [$new getMTerms]]}]
+}
+set swapped {}
+if {[info exists eco_swap_in_place] && $eco_swap_in_place} {
+  foreach inst $changed_cells {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+    if {[same_footprint $old [$inst getMaster]]} {
+      dict set swapped $name 1
+    }
+  }
+  puts "eco: [dict size $swapped] of them swapped in place"
+  puts $channel "swapped in place, wires kept [dict size $swapped]"
+}
+
+# Unchanged and swapped cells are locked for legalization, so that only new
+# and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_cells} {
+  if {[$inst getPlacementStatus] eq "PLACED" &&
+      ($inst ni $changed_cells || [dict exists $swapped [$inst getName]])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -113,7 +158,9 @@ foreach inst [$block getInsts] {
 # its ECO did, so the loss of access comes with the placement.
 if {[info exists eco_padding] && $eco_padding > 0} {
   foreach inst $changed_cells {
-    dpl::set_padding_inst $inst $eco_padding $eco_padding
+    if {![dict exists $swapped [$inst getName]]} {
+      dpl::set_padding_inst $inst $eco_padding $eco_padding
+    }
   }
 }
 detailed_placement
@@ -179,6 +226,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  if {[dict exists $swapped $name] &&
+      [lrange [dict get $before $name] 1 end] eq [$inst getLocation]} {
     continue
   }
   foreach iterm [$inst getITerms] {
