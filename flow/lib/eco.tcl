@@ -101,9 +101,9 @@ if {[llength $changed_cells] == 0 && !([info exists split_loads] && [llength $sp
 # old one's size and pin shapes (a threshold-voltage swap) where it stands,
 # with its wires. On the switch 103 of the ECO's 112 resized cells were such
 # swaps, and their nets, routed again through the row's crowded middle, came
-# out longer (net13547: 168 um and 65 vias before, 226 um and 211 vias after,
-# over a span of 100 um); setup went from -105.5 ps before the ECO to
-# -212.3 ps after it (R18).
+# out longer (net13555, a load swapped: 164 um and 97 vias before, 244 um and
+# 248 vias after, over a span of 116 um); setup went from -105.5 ps before
+# the ECO to -212.3 ps after it (R18).
 proc pin_shapes {mterm} {
   set shapes {}
   foreach mpin [$mterm getMPins] {
