@@ -266,6 +266,60 @@ total. A dash means the figure does not exist at that stage.
      - \-
      - 6,410 (ECO's detailed route, stalled)
      - 586 cells new or resized
+   * - R18
+     - dir_switch
+     - core_clk pin on M5, second slew repair (30%, scan_en free), to the global-route stage
+     - -43.4
+     - -213.2
+     - +10.0
+     - 0
+     - \-
+     - 58,878 cells, 39.7%, SLVT 2.6%
+   * - R18
+     - dir_switch
+     - detailed route on the stage's guides
+     - -105.5 extracted
+     - \-
+     - -0.8 extracted
+     - 0
+     - 0, 1 h 00 min at ten threads
+     - 23 slew misses extracted (1,025 in R17)
+   * - R18
+     - dir_switch
+     - ECO, first run: swaps routed again
+     - -212.3 extracted
+     - \-
+     - +0.4 extracted
+     - \-
+     - 0 (router)
+     - 160 cells new or resized, 505 nets routed again; GDS stopped
+   * - R18
+     - dir_switch
+     - ECO with swaps kept in place, finish, sign-off
+     - -66.9 extracted
+     - -9,464
+     - +0.7 extracted
+     - \-
+     - 0 (router)
+     - 58,927 cells, 39.8%, SLVT 2.8%; 29 slew misses
+   * - R18
+     - dir_top
+     - trial: south-channel repeaters, to the global-route stage (switch's R17 global-route views)
+     - +10.1
+     - 0
+     - -4.1
+     - 0
+     - \-
+     - 15,974 cells, 72.5%
+   * - R18
+     - dir_top
+     - on the routed partitions' views (bank final, switch R18 final), to the detailed route
+     - +10.1
+     - 0
+     - -1.6
+     - 0
+     - about 1,349, stalled; run lost before its report
+     - 18,508 cells, 72.7%, SLVT 3.2%; 3,105 hold buffers at the tree stage
 
 2 Records
 =========
@@ -308,3 +362,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Detailed route on stored guides <r16_route_on_guides.rst>`__
    * - R17
      - `Switch edge density and the pass-through wires <r17_switch_edge_and_pass_through.rst>`__
+   * - R18
+     - `Switch slew on routed wires, ECO placement <r18_switch_slew_and_eco_placement.rst>`__

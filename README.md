@@ -11,24 +11,23 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 ![dir_top placed, with the four banks and the switch](runs/dir_top_place_centred.png)
 
 The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS). The
-switch is now routed in detail: with soft bands along its bank-facing edges and a hold repair
-of its own, its densest 10 um bin fell from 79% to 59% of cells, and the route stage ended with
-2 violations (M3 spacing at its core_clk pin) after 1 h 10 min, where it had been stopped at
-16,303 (R17). Its ECO stage did not finish (its detailed route stopped three times on pins
-without access and then stalled at 6,410 violations), so the switch has no GDS or sign-off run
-yet. In trials, the top meets timing
-at its global-route stage and routes with 0 violations on the switch's global-route views, and
-a repeater on each pass-through wire cut its slew misses from 264 to 42 (R17). The RTL is
-frozen, and the outline is set (section 8.1 of the specification).
+switch now runs from RTL to GDS: its detailed route and its ECO both end with 0 router
+violations, and its first full sign-off run passes LVS and most checks, but setup misses by
+66.9 ps (489 of 32,316 endpoints, TNS -9.46 ns) and 15 to 29 pins break the slew limit on
+crossbar nets that the router took far round their span (R18). On the routed partitions' views the top reaches its global
+route with 0 overflow and timing met (+10.1 ps, hold -1.6 ps), but its detailed route stalled
+near 1,349 violations and the run was lost with its machine before it wrote its report (R18). The RTL is frozen,
+and the outline is set (section 8.1 of the specification).
 
 ## Targets and results
 
 The figures come from the runs named in the last column, listed in `runs/index.rst`. The bank's
 come from the flow of commit `9f293f7` (its stages up to the global route unchanged since
 `bb616fc`; its ECO stage, run again with the script of commit `af8bf08`, wrote the same
-database) on the RTL of commit `689efc1` (frozen); the switch's R17 figures from the flow of
-commit `f3d692d` up to its detailed route, and its earlier ones from the flows of `bb616fc` to
-`9f293f7` (R15, R16); the top's from trial runs with the flows of commits `0d2b73d` to
+database; that stage, run again on the scripts of commits `0dee339` and `e29e048`, wrote it
+once more) on the RTL of commit `689efc1` (frozen); the switch's R18 figures from the flow of
+commit `e29e048` (its stages up to the detailed route unchanged since `d7e2e4f`), and its
+earlier ones from the flows of `bb616fc` to `f3d692d` (R15 to R17); the top's from trial runs with the flows of commits `0d2b73d` to
 `debc06b` (R15), `614e599` and `6e73065` (R16) and `423d63f` (R17). Timing is at SS with 5%
 OCV and the uncertainties.
 
@@ -37,8 +36,9 @@ OCV and the uncertainties.
 | core clock, loop at stage D | 900 MHz (1.111 ns) | bank +41.4 ps setup (SS), +6.0 ps hold (FF), sign-off on the routed bank | R16 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
 | switch, after its clock tree | 1.111 ns | +5.6 ps WNS, 0 TNS, hold +10.0 ps (estimated wires; was -23.7 ps, -0.27 ns in R12) | R15 |
-| switch, global route | 0 overflow, timing met | +10.0 ps, TNS 0, hold +10.0 ps after the repair; 1,278 hold cells (3,595 in the edge trial), densest 10 um bin 59% (79% in R16) | R17 |
-| switch, detailed route | 0 violations | 2 (M3 spacing between core_clk and two status pins on the south edge), 1 h 10 min at ten threads; extracted -101.3 ps setup, +1.5 ps hold before the ECO (R16: 16,303 after three iterations, stopped) | R17 |
+| switch, global route | 0 overflow, timing met | -43.4 ps WNS, TNS -213.2 ps (11 endpoints), hold +10.0 ps after the repair, which now repairs slew a second time with 30% margin and scan_en free; 58,878 cells, 0 overflow (R17: +10.0 ps, TNS 0) | R18 |
+| switch, detailed route | 0 violations | 0, in 1 h 00 min at ten threads (R17: 2 at the core_clk pin); extracted -105.5 ps setup, -0.8 ps hold, 23 pins over the slew limit before the ECO (R17: 1,025) | R18 |
+| switch, ECO and final database | timing met, 0 violations | 0 router violations; extracted setup -66.9 ps (489 of 32,316 endpoints, TNS -9.46 ns), hold +0.7 ps, 15 (SS) to 29 (FF) pins over the slew limit, up to 599 ps | R18 |
 | top, after its tree (trial) | 1.111 ns | +4.6 ps WNS, 0 TNS, hold +4.9 ps (first pass-through stage on its own clock branch; R11 switch views); -9.8 ps, hold -5.5 ps on the switch's global-route views | R16 |
 | top, global and detailed route (trial) | 0 overflow, 0 violations | +11.4 ps, hold -2.2 ps at the global-route stage; 0 violations in 40 min; extracted -3.9 ps, hold -3.9 ps, 42 slew misses (264 in R16) before the ECO (switch's R17 global-route views) | R17 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
@@ -83,22 +83,20 @@ Closed:
 - coverage in CI
 
 Open:
-- the switch's ECO, GDS and sign-off. Extracted after its detailed route, setup missed by
-  101.3 ps (hold +1.5 ps); the ECO's repair met both on the extracted wires with 586 cells new
-  or resized, but its detailed route stopped three times in pin access at scan pins beside
-  new cells (DRT-1231), started again from its first iteration each time, and its fourth try
-  stalled at 6,410 violations; it was stopped (R17). Next: the 509 slew misses, most of the
-  ECO's cells, repaired at the global-route stage. The 2 router violations sit at the
-  core_clk pin on the south edge, between it and two status pins. The clock gates' branches
-  arrive up to 56 ps late on the router's wires against the tree stage's balance, which the
-  hold cells pay for; the tree itself is not mended (R17)
-- the top's tree, routing, GDS and sign-off on the routed partitions' views. In a trial on the
-  switch's global-route views, its tree stage now puts a repeater on every pass-through wire
-  and repairs the scan controls' slew, and the top routed with 0 violations in 40 minutes;
-  extracted, 37 second-stage inputs still broke the slew limit by up to 115 ps before the ECO,
-  whose repair shrank to 93 cells (565 in R16). The AXI clock-gate enable register's hold
-  window (+5.8 ps at the fast corner in a trial); flat timing, the scan shift simulation and
-  the IR split across the levels, which need every level's final netlist
+- the switch's closure (R18). Its final database and GDS exist and sign-off has run in full
+  once: setup misses by 66.9 ps (489 of 32,316 endpoints), 15 to 29 pins break the slew limit
+  on crossbar nets that the router took far round their span (the ECO's slew repair, which
+  estimates a net from its pins' places, leaves them alone), and the port registers' skew is
+  85.2 ps against 55.6 ps, with the earliest branch's cause not yet examined. Every ECO's
+  detailed route stops once on a pin without access (DRT-1231) at the same scan pin and
+  routes clean on its retry
+- the top's routing, GDS and sign-off on the routed partitions' views. Its global route ends
+  with 0 overflow and timing met, with 3,105 hold buffers at the tree stage (894 on the
+  switch's global-route views) for the switch's final fast view; its detailed route stalled
+  near 1,349 violations and was lost with its machine before its report was written (R18).
+  The AXI clock-gate enable register's hold window (+5.8 ps at the fast corner in a trial);
+  flat timing, the top's scan shift simulation and the IR split across the levels, which need
+  the top's final netlist
 - the ECO revision and the hand-off views
 - two mutants survive, with the tests tried in `runs/r07_bench_and_mutants.rst`
 - the misses of the project's own checks and of sign-off stand in `signoff/pending`
