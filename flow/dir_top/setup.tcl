@@ -86,6 +86,11 @@ set hold_margin      5
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set block_top_layer  M6
+# On the routed partitions' views the top's detailed route stood near 1,349
+# violations from its fourth iteration on (R18); its report comes every two
+# iterations, and the route ends after twenty.
+set route_drc_step   2
+set route_end_iter   20
 
 # ----------------------------------------------------------------------------
 # Finish

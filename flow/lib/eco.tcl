@@ -258,6 +258,13 @@ puts $channel "nets routed again [dict size $changed]"
 # was still ripping up nets round its congestion after 22 minutes (R17).
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 
+# A level that ends its route stage after a set number of iterations
+# (route_end_iter) ends these routes there too.
+set route_args {}
+if {[info exists route_end_iter]} {
+  lappend route_args -droute_end_iter $route_end_iter
+}
+
 # Where the router still stops on a pin without access, the nets of the cells
 # around that pin lose their wires too, within a wider reach each time; after
 # three tries every signal net loses its wires and is routed again along its
@@ -265,7 +272,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 set reach 2.0
 for {set try 1} {1} {incr try} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
   set output [utl::teeStringEnd]
   if {!$failed} break
   if {$try <= 3 && [regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> pin_inst]} {
@@ -289,7 +296,7 @@ for {set try 1} {1} {incr try} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args
   break
 }
 global_connect

@@ -29,5 +29,17 @@ if {[file exists flow/$::env(LEVEL)/blocks.tcl]} {
   source flow/$::env(LEVEL)/blocks.tcl
 }
 
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# A level may have the router write its violations every few iterations, so
+# that a run whose count stops falling can be read while it runs, and may
+# end the route after a set number of iterations (route_drc_step and
+# route_end_iter in its Routing section); the count left then stands in the
+# stage's report.
+set route_args {}
+if {[info exists route_drc_step]} {
+  lappend route_args -drc_report_iter_step $route_drc_step
+}
+if {[info exists route_end_iter]} {
+  lappend route_args -droute_end_iter $route_end_iter
+}
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 {*}$route_args
 write_db $build/5_route.odb
