@@ -321,6 +321,43 @@ total. A dash means the figure does not exist at that stage.
      - about 1,349, stalled; run lost before its report
      - 18,508 cells, 72.7%, SLVT 3.2%; 3,105 hold buffers at the tree stage
 
+   * - R19
+     - dir_bank
+     - rebuilt on a new machine, to GDS
+     - \-
+     - \-
+     - \-
+     - 0
+     - same databases as R16 to R18 (SHA-256)
+     - 56 min in all
+   * - R19
+     - dir_switch
+     - rebuilt, to the global-route stage
+     - -56.1
+     - -4,018
+     - +10.0
+     - 0
+     - \-
+     - 59,274 cells, 39.9%, SLVT 2.0%
+   * - R19
+     - dir_switch
+     - detailed route, ECO, finish, sign-off (SIGNOFF OPEN)
+     - -79.0 sign-off
+     - \-
+     - +2.2 sign-off
+     - \-
+     - 0 (router); sign-off DRC and LVS pass
+     - 59,322 cells, 39.9%, SLVT 2.2%; port skew 81.6 ps
+   * - R19
+     - dir_top
+     - on the routed partitions' views, to GDS
+     - +19.1 extracted
+     - \-
+     - -4.3 extracted
+     - 0
+     - 1,353 (route, 1,348 M6 EolKeepOut); 10,009 after the ECO
+     - 19,051 cells, 72.8%, SLVT 3.4%
+
 2 Records
 =========
 
@@ -364,3 +401,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Switch edge density and the pass-through wires <r17_switch_edge_and_pass_through.rst>`__
    * - R18
      - `Switch slew on routed wires, ECO placement <r18_switch_slew_and_eco_placement.rst>`__
+   * - R19
+     - `Rebuild on a new machine, the top's route <r19_rebuild_and_top_route.rst>`__

@@ -10,13 +10,14 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 ![dir_top placed, with the four banks and the switch](runs/dir_top_place_centred.png)
 
-The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS). The
-switch now runs from RTL to GDS: its detailed route and its ECO both end with 0 router
-violations, and its first full sign-off run passes LVS and most checks, but setup misses by
-66.9 ps (489 of 32,316 endpoints, TNS -9.46 ns) and 15 to 29 pins break the slew limit on
-crossbar nets that the router took far round their span (R18). On the routed partitions' views the top reaches its global
-route with 0 overflow and timing met (+10.1 ps, hold -1.6 ps), but its detailed route stalled
-near 1,349 violations and the run was lost with its machine before it wrote its report (R18). The RTL is frozen,
+The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS); rebuilt
+from a clean build folder, it wrote the same databases again (R19). The switch runs from RTL
+to GDS with 0 router violations, and its sign-off run reads SIGNOFF OPEN: setup misses by
+79.0 ps, 13 to 16 pins break the slew limit, and the port registers' skew is 81.6 ps against
+55.6 ps, because the clock gates' branches arrive at means 92 ps apart from the tree stage on
+(R19). The top now reaches GDS on the routed partitions' views, but its detailed route stands
+at 1,353 violations, 1,348 of them M6 end-of-line keep-outs at the switch's east-edge pins,
+and its ECO's fall-back route left 10,009; its sign-off run has not been made (R19). The RTL is frozen,
 and the outline is set (section 8.1 of the specification).
 
 ## Targets and results
@@ -25,9 +26,10 @@ The figures come from the runs named in the last column, listed in `runs/index.r
 come from the flow of commit `9f293f7` (its stages up to the global route unchanged since
 `bb616fc`; its ECO stage, run again with the script of commit `af8bf08`, wrote the same
 database; that stage, run again on the scripts of commits `0dee339` and `e29e048`, wrote it
-once more) on the RTL of commit `689efc1` (frozen); the switch's R18 figures from the flow of
-commit `e29e048` (its stages up to the detailed route unchanged since `d7e2e4f`), and its
-earlier ones from the flows of `bb616fc` to `f3d692d` (R15 to R17); the top's from trial runs with the flows of commits `0d2b73d` to
+once more) on the RTL of commit `689efc1` (frozen); the switch's and the top's R19 figures from the
+flow of commit `6b91ab8`, the switch's R18 figures from the flow of `e29e048`, and its earlier
+ones from the flows of `bb616fc` to `f3d692d` (R15 to R17); the top's trial figures from the
+flows of commits `0d2b73d` to
 `debc06b` (R15), `614e599` and `6e73065` (R16) and `423d63f` (R17). Timing is at SS with 5%
 OCV and the uncertainties.
 
@@ -36,20 +38,21 @@ OCV and the uncertainties.
 | core clock, loop at stage D | 900 MHz (1.111 ns) | bank +41.4 ps setup (SS), +6.0 ps hold (FF), sign-off on the routed bank | R16 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
 | switch, after its clock tree | 1.111 ns | +5.6 ps WNS, 0 TNS, hold +10.0 ps (estimated wires; was -23.7 ps, -0.27 ns in R12) | R15 |
-| switch, global route | 0 overflow, timing met | -43.4 ps WNS, TNS -213.2 ps (11 endpoints), hold +10.0 ps after the repair, which now repairs slew a second time with 30% margin and scan_en free; 58,878 cells, 0 overflow (R17: +10.0 ps, TNS 0) | R18 |
-| switch, detailed route | 0 violations | 0, in 1 h 00 min at ten threads (R17: 2 at the core_clk pin); extracted -105.5 ps setup, -0.8 ps hold, 23 pins over the slew limit before the ECO (R17: 1,025) | R18 |
-| switch, ECO and final database | timing met, 0 violations | 0 router violations; extracted setup -66.9 ps (489 of 32,316 endpoints, TNS -9.46 ns), hold +0.7 ps, 15 (SS) to 29 (FF) pins over the slew limit, up to 599 ps | R18 |
+| switch, global route | 0 overflow, timing met | -56.1 ps WNS, TNS -4,018 ps, hold +10.0 ps after the repair; 59,274 cells, 0 overflow (R18 on the former machine: -43.4 ps, TNS -213.2 ps) | R19 |
+| switch, detailed route | 0 violations | 0, in 1 h 16 min at ten threads; extracted -154.1 ps setup, -1.9 ps hold before the ECO | R19 |
+| switch, ECO and final database | timing met, 0 violations | 0 router violations; sign-off: setup -79.0 ps, hold +2.2 ps, 13 to 16 pins over the slew limit (up to 461 ps), port-register skew 81.6 ps (SS) against 55.6 ps; LVS, DRC, IR and routing pass | R19 |
 | top, after its tree (trial) | 1.111 ns | +4.6 ps WNS, 0 TNS, hold +4.9 ps (first pass-through stage on its own clock branch; R11 switch views); -9.8 ps, hold -5.5 ps on the switch's global-route views | R16 |
 | top, global and detailed route (trial) | 0 overflow, 0 violations | +11.4 ps, hold -2.2 ps at the global-route stage; 0 violations in 40 min; extracted -3.9 ps, hold -3.9 ps, 42 slew misses (264 in R16) before the ECO (switch's R17 global-route views) | R17 |
+| top, on the routed partitions' views | 0 overflow, 0 violations | global route 0 overflow, -5.2 ps, hold -5.1 ps; detailed route 1,353 violations after twenty iterations (1,348 M6 end-of-line keep-outs at the switch's east-edge pins); after the ECO's fall-back route 10,009; extracted +19.1 ps, hold -4.3 ps; GDS written, not signed off | R19 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
 | switch utilization at start | 50% | 30.4% (row made 103.2 um tall, section 8.4 of the specification) | R08 |
 | channels between partitions | at most 12 um | 11.47 and 11.73 um | R06 |
 | outline | 1.2:1 | 339.528 x 282.940 um, 1.200, set at RTL freeze | R06 |
-| SLVT share | at most 35% | bank 4.8% (final), switch 1.7% (global route), top 4.3% (trial global route) | R16, R17 |
+| SLVT share | at most 35% | bank 4.8% (final), switch 2.2% (final), top 3.4% (final, routed with violations) | R16, R19 |
 | global route overflow | 0 | bank 0; switch 0; top 0 after its tree (trials, was 827 after fifty rounds in R15) | R16, R17 |
-| DRC, LVS | clean | bank clean (258 rules, no marker judged; sign-off leaves out 14 rules that stock blocks break too); switch routed with 2 router violations, no GDS yet; top not routed on routed views | R16, R17 |
+| DRC, LVS | clean | bank clean (258 rules, no marker judged; sign-off leaves out 14 rules that stock blocks break too); switch: sign-off's DRC and LVS pass on its final GDS; top: GDS with 10,009 router violations, its DRC and LVS not run | R16, R19 |
 | static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS | R16 |
 | gate-level bench | every run | bank 22 of 22 (synthesized and final netlists); bank scan shift passes on its final netlist | R16 |
 | mutants caught | 85% and 70% | top 29/30, bank 29/30, switch 30/30; control 20, 20, 20 of 20 | R07, CI |
@@ -83,20 +86,20 @@ Closed:
 - coverage in CI
 
 Open:
-- the switch's closure (R18). Its final database and GDS exist and sign-off has run in full
-  once: setup misses by 66.9 ps (489 of 32,316 endpoints), 15 to 29 pins break the slew limit
-  on crossbar nets that the router took far round their span (the ECO's slew repair, which
-  estimates a net from its pins' places, leaves them alone), and the port registers' skew is
-  85.2 ps against 55.6 ps, with the earliest branch's cause not yet examined. Every ECO's
+- the switch's closure (R18, R19). Its final database and GDS exist and sign-off has run in
+  full: setup misses by 79.0 ps, 13 to 16 pins break the slew limit on crossbar nets that the
+  router took far round their span (the ECO's slew repair, which estimates a net from its
+  pins' places, leaves them alone), and the port registers' skew is 81.6 ps against 55.6 ps:
+  the tree builder balances each clock gate's branch alone, and the branches' means lie 92 ps
+  apart at the tree stage (R19). Its global-route stage did not repeat R18 on this machine. Every ECO's
   detailed route stops once on a pin without access (DRT-1231) at the same scan pin and
   routes clean on its retry
-- the top's routing, GDS and sign-off on the routed partitions' views. Its global route ends
-  with 0 overflow and timing met, with 3,105 hold buffers at the tree stage (894 on the
-  switch's global-route views) for the switch's final fast view; its detailed route stalled
-  near 1,349 violations and was lost with its machine before its report was written (R18).
-  The AXI clock-gate enable register's hold window (+5.8 ps at the fast corner in a trial);
-  flat timing, the top's scan shift simulation and the IR split across the levels, which need
-  the top's final netlist
+- the top's routing and sign-off on the routed partitions' views. It reaches GDS, but its
+  detailed route stands at 1,353 violations, 1,348 of them M6 end-of-line keep-outs where its
+  wires end at the switch's east-edge pins against the switch's own wires, which come back to
+  the top's router as obstructions; the ECO's route stopped on pins without access and its
+  fall-back left 10,009 (R19). Its sign-off run, flat timing, the top's scan shift simulation
+  and the IR split across the levels have not been run on it
 - the ECO revision and the hand-off views
 - two mutants survive, with the tests tried in `runs/r07_bench_and_mutants.rst`
 - the misses of the project's own checks and of sign-off stand in `signoff/pending`
