@@ -79,7 +79,8 @@ $(BUILD)/%/place.inputs: $(BUILD)/%/3_1_global.odb $(LIB)/place.tcl $(OPEN_INPUT
 # A level with its own clock tree script (the top, over hardened partitions) uses it.
 cts_script = $(firstword $(wildcard flow/$(1)/cts.tcl) $(LIB)/cts.tcl)
 
-$(BUILD)/%/cts.inputs: $(BUILD)/%/3_place.odb $$(call cts_script,$$*) $(LIB)/hold.tcl $(LIB)/hold_split.tcl \
+$(BUILD)/%/cts.inputs: $(BUILD)/%/3_place.odb $$(call cts_script,$$*) $(LIB)/gate_balance.tcl \
+                       $(LIB)/hold.tcl $(LIB)/hold_split.tcl \
                        $(OPEN_INPUTS) \
                        constraints/%_func.sdc FORCE
 	$(hash_inputs)

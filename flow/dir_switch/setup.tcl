@@ -71,6 +71,14 @@ set scan_exclude     {}
 set clock_wire_layer M5
 set hold_margin      10
 
+# Each clock gate's branch to the ungated registers' mean arrival, within
+# 10 ps or half a buffer's delay (flow/lib/gate_balance.tcl). Without it the
+# branches' means lay 123 ps apart after the tree and the port registers'
+# skew reached 69.8 ps at the tree stage and 81.6 ps at sign-off (R19); with
+# it, in a trial on this placement, 32 ps apart, 37.5 ps skew, setup +10.8 ps
+# against -30.1 ps (R20).
+set gate_balance_tolerance 10
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -83,6 +83,15 @@ detailed_placement
 # Timing repair on the built tree
 # ----------------------------------------------------------------------------
 
+# A level that names gate_balance_tolerance (ps, in its Clock tree section)
+# brings each clock gate's branch to the ungated registers' mean arrival
+# (flow/lib/gate_balance.tcl).
+if {[info exists gate_balance_tolerance]} {
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  source flow/lib/gate_balance.tcl
+}
+
 # Port budgets now count from the tree's mean arrival, so the SDC is read
 # again, once the wires are estimated.
 set clock_tree_built 1
