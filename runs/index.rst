@@ -357,6 +357,51 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 1,353 (route, 1,348 M6 EolKeepOut); 10,009 after the ECO
      - 19,051 cells, 72.8%, SLVT 3.4%
+   * - R20
+     - dir_bank
+     - rebuilt on a new machine, to GDS, sign-off
+     - +41.4 ECO
+     - \-
+     - +6.0 ECO
+     - 0
+     - same databases as R16 to R19; SIGNOFF PASS
+     - 28 checks passed
+   * - R20
+     - dir_switch
+     - tree stage with the gate branches balanced
+     - +10.8
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 54,941 cells, 37.6%; port skew 37.5 ps (estimated wires, was 69.8)
+   * - R20
+     - dir_switch
+     - global route
+     - -44.6
+     - -1,139.0
+     - +7.8
+     - 0
+     - \-
+     - 60,005 cells, 40.2%, SLVT 1.9%
+   * - R20
+     - dir_switch
+     - detailed route, ECO, finish, sign-off
+     - -75.2 sign-off
+     - -16,440 sign-off
+     - -2.1 sign-off
+     - \-
+     - 0 (route); 8,036 after the ECO
+     - 60,068 cells, 40.2%, SLVT 2.2%
+   * - R20
+     - dir_top
+     - on the final partitions' views, detailed route
+     - +10.6 (global route)
+     - 0
+     - -10.6 (global route)
+     - 0
+     - 0 (route)
+     - 18,120 cells, 72.7%, SLVT 3.4%
 
 2 Records
 =========
@@ -403,3 +448,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Switch slew on routed wires, ECO placement <r18_switch_slew_and_eco_placement.rst>`__
    * - R19
      - `Rebuild on a new machine, the top's route <r19_rebuild_and_top_route.rst>`__
+   * - R20
+     - `Clock-gate branches balanced, the top's pins against its obstructions <r20_gate_balance_and_top_pins.rst>`__

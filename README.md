@@ -10,15 +10,15 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 ![dir_top placed, with the four banks and the switch](runs/dir_top_place_centred.png)
 
-The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS); rebuilt
-from a clean build folder, it wrote the same databases again (R19). The switch runs from RTL
-to GDS with 0 router violations, and its sign-off run reads SIGNOFF OPEN: setup misses by
-79.0 ps, 13 to 16 pins break the slew limit, and the port registers' skew is 81.6 ps against
-55.6 ps, because the clock gates' branches arrive at means 92 ps apart from the tree stage on
-(R19). The top now reaches GDS on the routed partitions' views, but its detailed route stands
-at 1,353 violations, 1,348 of them M6 end-of-line keep-outs at the switch's east-edge pins,
-and its ECO's fall-back route left 10,009; its sign-off run has not been made (R19). The RTL is frozen,
-and the outline is set (section 8.1 of the specification).
+The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS), and
+rebuilt on a new machine it wrote the same databases and passed again (R20). The switch's clock
+gates' branches are now brought to one arrival at its tree stage, and it routes with 0
+violations; but its ECO's route stopped four times on pins without access and ended at 8,036
+violations, and its sign-off run reads setup -75.2 ps, hold -2.1 ps and 8 pins over the slew
+limit (R20). The top routes with 0 violations on the routed partitions' views now that the
+switch's wires at its pins count as the pins' own metal (R19: 1,353); its ECO, GDS and
+sign-off run are open. The RTL is frozen, and the outline is set (section 8.1 of the
+specification).
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ The figures come from the runs named in the last column, listed in `runs/index.r
 come from the flow of commit `9f293f7` (its stages up to the global route unchanged since
 `bb616fc`; its ECO stage, run again with the script of commit `af8bf08`, wrote the same
 database; that stage, run again on the scripts of commits `0dee339` and `e29e048`, wrote it
-once more) on the RTL of commit `689efc1` (frozen); the switch's and the top's R19 figures from the
+once more) on the RTL of commit `689efc1` (frozen); the switch's and the top's R20 figures from the flow of commit `66a7c68`, their R19 figures from the
 flow of commit `6b91ab8`, the switch's R18 figures from the flow of `e29e048`, and its earlier
 ones from the flows of `bb616fc` to `f3d692d` (R15 to R17); the top's trial figures from the
 flows of commits `0d2b73d` to
@@ -37,13 +37,13 @@ OCV and the uncertainties.
 |---|---|---|---|
 | core clock, loop at stage D | 900 MHz (1.111 ns) | bank +41.4 ps setup (SS), +6.0 ps hold (FF), sign-off on the routed bank | R16 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
-| switch, after its clock tree | 1.111 ns | +5.6 ps WNS, 0 TNS, hold +10.0 ps (estimated wires; was -23.7 ps, -0.27 ns in R12) | R15 |
-| switch, global route | 0 overflow, timing met | -56.1 ps WNS, TNS -4,018 ps, hold +10.0 ps after the repair; 59,274 cells, 0 overflow (R18 on the former machine: -43.4 ps, TNS -213.2 ps) | R19 |
-| switch, detailed route | 0 violations | 0, in 1 h 16 min at ten threads; extracted -154.1 ps setup, -1.9 ps hold before the ECO | R19 |
-| switch, ECO and final database | timing met, 0 violations | 0 router violations; sign-off: setup -79.0 ps, hold +2.2 ps, 13 to 16 pins over the slew limit (up to 461 ps), port-register skew 81.6 ps (SS) against 55.6 ps; LVS, DRC, IR and routing pass | R19 |
+| switch, after its clock tree | 1.111 ns | +10.8 ps WNS, 0 TNS, hold +10.0 ps (estimated wires), with the clock gates' branches brought to one arrival (R19: -30.1 ps) | R20 |
+| switch, global route | 0 overflow, timing met | -44.6 ps WNS, TNS -1,139.0 ps, hold +7.8 ps after the repair; 60,005 cells, 0 overflow (R19: -56.1 ps, TNS -4,018 ps) | R20 |
+| switch, detailed route | 0 violations | 0, in 69 min at ten threads; extracted -124.2 ps setup, +0.2 ps hold before the ECO | R20 |
+| switch, ECO and final database | timing met, 0 violations | the ECO's route stopped four times on pins without access and ended at 8,036 violations; sign-off: setup -75.2 ps, hold -2.1 ps, 8 (SS) pins over the slew limit (up to 347.2 ps); LVS, IR and power pass | R20 |
 | top, after its tree (trial) | 1.111 ns | +4.6 ps WNS, 0 TNS, hold +4.9 ps (first pass-through stage on its own clock branch; R11 switch views); -9.8 ps, hold -5.5 ps on the switch's global-route views | R16 |
 | top, global and detailed route (trial) | 0 overflow, 0 violations | +11.4 ps, hold -2.2 ps at the global-route stage; 0 violations in 40 min; extracted -3.9 ps, hold -3.9 ps, 42 slew misses (264 in R16) before the ECO (switch's R17 global-route views) | R17 |
-| top, on the routed partitions' views | 0 overflow, 0 violations | global route 0 overflow, -5.2 ps, hold -5.1 ps; detailed route 1,353 violations after twenty iterations (1,348 M6 end-of-line keep-outs at the switch's east-edge pins); after the ECO's fall-back route 10,009; extracted +19.1 ps, hold -4.3 ps; GDS written, not signed off | R19 |
+| top, on the routed partitions' views | 0 overflow, 0 violations | tree: 2,742 hold buffers, -14.9 ps, hold -12.4 ps; global route 0 overflow, +10.6 ps, hold -10.6 ps, 18,120 cells; detailed route 0 violations after seven iterations (R19: 1,353); ECO, GDS and sign-off open | R20 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
@@ -86,20 +86,18 @@ Closed:
 - coverage in CI
 
 Open:
-- the switch's closure (R18, R19). Its final database and GDS exist and sign-off has run in
-  full: setup misses by 79.0 ps, 13 to 16 pins break the slew limit on crossbar nets that the
-  router took far round their span (the ECO's slew repair, which estimates a net from its
-  pins' places, leaves them alone), and the port registers' skew is 81.6 ps against 55.6 ps:
-  the tree builder balances each clock gate's branch alone, and the branches' means lie 92 ps
-  apart at the tree stage (R19). Its global-route stage did not repeat R18 on this machine. Every ECO's
-  detailed route stops once on a pin without access (DRT-1231) at the same scan pin and
-  routes clean on its retry
-- the top's routing and sign-off on the routed partitions' views. It reaches GDS, but its
-  detailed route stands at 1,353 violations, 1,348 of them M6 end-of-line keep-outs where its
-  wires end at the switch's east-edge pins against the switch's own wires, which come back to
-  the top's router as obstructions; the ECO's route stopped on pins without access and its
-  fall-back left 10,009 (R19). Its sign-off run, flat timing, the top's scan shift simulation
-  and the IR split across the levels have not been run on it
+- the switch's closure (R18 to R20). Its clock gates' branches are brought to one arrival at
+  the tree stage (`flow/lib/gate_balance.tcl`; the port registers' skew at that stage fell
+  from 69.8 to 37.5 ps, R20), and its detailed route ends with 0 violations. Its ECO's route
+  stopped four times on pins without access (DRT-1231) and ended at 8,036 violations, most
+  likely because its retries take the wires off the nets round the failing pin without new
+  guides; sign-off reads setup -75.2 ps, hold -2.1 ps and 8 pins over the slew limit on
+  crossbar nets that the router took far round their span (R20)
+- the top's ECO, GDS and sign-off on the routed partitions' views. Its detailed route ends
+  with 0 violations now that the switch's M6 shapes joined to a pin are added to that pin
+  (`flow/dir_top/blocks.tcl`; R19: 1,348 end-of-line keep-outs there); its sign-off run, flat
+  timing, the top's scan shift simulation and the IR split across the levels have not been run
+  on a final top (R20)
 - the ECO revision and the hand-off views
 - two mutants survive, with the tests tried in `runs/r07_bench_and_mutants.rst`
 - the misses of the project's own checks and of sign-off stand in `signoff/pending`
