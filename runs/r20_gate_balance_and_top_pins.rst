@@ -137,3 +137,25 @@ A trial of the same stages at four threads in a folder of its own, on views writ
 partitions' route-stage databases (``ABSTRACT_DB=5_route.odb``), was stopped in its detailed
 route once the run above had reached the same stage; its global-route stage gave +8.6 ps, hold
 +4.6 ps, 15,896 cells.
+
+The top's ECO stage, on the extracted route: before, setup +19.6 ps, hold -13.9 ps. It changed
+13 cells and routed 82 nets again, this time without a stop on a pin (R19: three DRT-1231
+stops and a fall-back route of every net), and its route ended with 0 violations (392, 34, 25,
+0). But after it, extracted: setup -207.1 ps, hold -13.1 ps. The stage's log prints the
+repairs' worst endpoints only, not the path after the route; the cause, likely one of the 82
+nets taken far round on the new route, was not found in this session. The finish stage was
+writing the GDS when the session ended its runs; the top's sign-off run, flat timing, its
+scan shift simulation and the IR split were not run.
+
+5 Not finished
+==============
+
+The switch's full sign-off run (``signoff run signoff/dir_switch.toml -j 4 --record``) had
+reported these groups when it was stopped at the end of the session: lock, size, structure,
+design, crossings, placement, equiv, lvs, grid, rtl, coverage, bench, power, parasitics,
+corners and ir pass; electrical is open (8, 2 and 2 pins over the slew limit at SS, TT and FF
+in each mode, up to 347.2 ps at ``_44440_/B1``) and slack is open (setup -75.184 ps at SS from
+``u_bank_response3.count_q[2]`` to ``wb_data[153]``, 855 of 32,316 endpoints, 16.44 ns in all;
+hold -2.056 ps at FF on one scan path, ``u_bank_response3.entries[587]`` to
+``entries[851]``/SI, in both modes). Its clocks, drc and routing groups had not reported, so
+``runs/signoff.csv`` was not updated by this run.

@@ -16,7 +16,8 @@ gates' branches are now brought to one arrival at its tree stage, and it routes 
 violations; but its ECO's route stopped four times on pins without access and ended at 8,036
 violations, and its sign-off run reads setup -75.2 ps, hold -2.1 ps and 8 pins over the slew
 limit (R20). The top routes with 0 violations on the routed partitions' views now that the
-switch's wires at its pins count as the pins' own metal (R19: 1,353); its ECO, GDS and
+switch's wires at its pins count as the pins' own metal (R19: 1,353), but after its ECO
+setup stands at -207.1 ps on the extracted wires, for a cause not yet found; its GDS and
 sign-off run are open. The RTL is frozen, and the outline is set (section 8.1 of the
 specification).
 
@@ -43,7 +44,7 @@ OCV and the uncertainties.
 | switch, ECO and final database | timing met, 0 violations | the ECO's route stopped four times on pins without access and ended at 8,036 violations; sign-off: setup -75.2 ps, hold -2.1 ps, 8 (SS) pins over the slew limit (up to 347.2 ps); LVS, IR and power pass | R20 |
 | top, after its tree (trial) | 1.111 ns | +4.6 ps WNS, 0 TNS, hold +4.9 ps (first pass-through stage on its own clock branch; R11 switch views); -9.8 ps, hold -5.5 ps on the switch's global-route views | R16 |
 | top, global and detailed route (trial) | 0 overflow, 0 violations | +11.4 ps, hold -2.2 ps at the global-route stage; 0 violations in 40 min; extracted -3.9 ps, hold -3.9 ps, 42 slew misses (264 in R16) before the ECO (switch's R17 global-route views) | R17 |
-| top, on the routed partitions' views | 0 overflow, 0 violations | tree: 2,742 hold buffers, -14.9 ps, hold -12.4 ps; global route 0 overflow, +10.6 ps, hold -10.6 ps, 18,120 cells; detailed route 0 violations after seven iterations (R19: 1,353); ECO, GDS and sign-off open | R20 |
+| top, on the routed partitions' views | 0 overflow, 0 violations | tree: 2,742 hold buffers, -14.9 ps, hold -12.4 ps; global route 0 overflow, +10.6 ps, hold -10.6 ps, 18,120 cells; detailed route 0 violations after seven iterations (R19: 1,353); after the ECO (0 violations) extracted setup -207.1 ps, hold -13.1 ps, cause not found; GDS and sign-off open | R20 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
@@ -95,7 +96,8 @@ Open:
   crossbar nets that the router took far round their span (R20)
 - the top's ECO, GDS and sign-off on the routed partitions' views. Its detailed route ends
   with 0 violations now that the switch's M6 shapes joined to a pin are added to that pin
-  (`flow/dir_top/blocks.tcl`; R19: 1,348 end-of-line keep-outs there); its sign-off run, flat
+  (`flow/dir_top/blocks.tcl`; R19: 1,348 end-of-line keep-outs there); its ECO, which routes
+  clean, leaves setup at -207.1 ps on the extracted wires (was +19.6 ps before it); its sign-off run, flat
   timing, the top's scan shift simulation and the IR split across the levels have not been run
   on a final top (R20)
 - the ECO revision and the hand-off views
