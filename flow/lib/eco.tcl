@@ -17,6 +17,15 @@ set input_db 5_route.odb
 source flow/lib/open.tcl
 set block [ord::get_db_block]
 
+# The incremental global route takes the level's layers and capacities as
+# the global-route and route stages do. Without them it routed the top's
+# new nets on M1 to M3 alone: net9619, from a repeater that the slew repair
+# put 30 um from its driver to an OAI21 117 um away across a bank, went
+# round the bank on M2 and M3 (14 guides, about 345 um) with 248 ps of wire
+# delay, and setup fell from +19.6 ps before the ECO to -207.1 ps after it
+# (R20), where the same connection had run on M4 to M7 before.
+source flow/lib/layers.tcl
+
 proc extract {db spef} {
   exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -no_splash \
     -threads $::env(THREADS) -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
