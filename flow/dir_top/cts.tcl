@@ -267,8 +267,14 @@ proc delay_ahead {iterm count} {
 # the fast corner to the slow one. On the global router's wires the
 # register kept 5.7 ps of setup and -0.1 ps of hold on the common edge, and
 # 14.9 and 5.8 ps aimed 30 ps early, which put it 36 ps (slow) and 26 ps
-# (fast) before the mean, inside the 55 ps that sign-off allows.
-set leaf_offsets [dict create core_clk {axi_clken_q* 30.0}]
+# (fast) before the mean, inside the 55 ps that sign-off allows. Aimed 30 ps
+# early, the register kept 31.0 ps of setup and -13.9 ps of hold (slow
+# corner) on the detailed router's extracted wires (R20), and one delay
+# buffer less (55 ps early) moves about 25 ps from setup to hold. Sign-off's
+# port-skew check does not count this register: its core_clk port registers
+# were within 18.6 ps of their mean at the slow corner with this one 44.5 ps
+# before it (clocks group on R20's final top).
+set leaf_offsets [dict create core_clk {axi_clken_q* 55.0}]
 foreach inst [$block getInsts] {
   if {[string match axi_clken_q* [$inst getName]]} {
     set clken_clock [$inst findITerm CLK]

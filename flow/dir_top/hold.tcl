@@ -32,4 +32,68 @@ proc repair_top_hold {hold_margin} {
       set_case_analysis 0 [get_ports scan_en]
     }
   }
+  mend_hold 5 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+}
+
+# What repair_timing leaves short of hold gets one buffer in front of its data
+# pin where setup keeps setup_keep (ps): of the first master in the list that
+# brings hold to 0, or else of the one that leaves the smallest miss. The
+# repair left axi_clken_q at -13.9 ps of hold (slow corner) with 31.0 ps of
+# setup on the extracted wires and inserted nothing, though a BUFx3 of the
+# regular threshold takes it to -1.6 ps with 6.8 ps of setup left (trial on
+# the routed database of R20). Each trial buffer comes out again by odb:
+# remove_buffers strips every buffer of the design when a name does not
+# match, and insert_buffer adds a number to the name it is given.
+proc mend_hold_undo {inst pin_iterm} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  $pin_iterm disconnect
+  $pin_iterm connect $in_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc mend_hold {setup_keep masters} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  unset_case_analysis [get_ports scan_en]
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin   [get_property $path endpoint]
+    set name  [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} continue
+    set hold  [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    lassign [[$iterm getInst] getLocation] x y
+    set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set best {}
+    foreach master $masters {
+      insert_buffer -buffer_cell $master -load_pins [list $pin] -location $place \
+        -buffer_name mend_hold -net_name mend_hold_net
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $master} {
+        error "mend_hold: no $master ahead of $name"
+      }
+      set new_hold  [get_property $pin slack_min]
+      set new_setup [get_property $pin slack_max]
+      puts [format "mend_hold: %s with %s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
+              $name $master $hold $new_hold $setup $new_setup]
+      mend_hold_undo [$driver getInst] $iterm
+      if {$new_setup < $setup_keep} continue
+      if {$best eq "" || $new_hold > [lindex $best 1]} {
+        set best [list $master $new_hold]
+      }
+      if {$new_hold >= 0} break
+    }
+    if {$best ne ""} {
+      insert_buffer -buffer_cell [lindex $best 0] -load_pins [list $pin] -location $place \
+        -buffer_name mend_hold -net_name mend_hold_net
+      puts [format "mend_hold: %s keeps a %s: hold %.1f ps, setup %.1f ps" $name [lindex $best 0] \
+              [get_property $pin slack_min] [get_property $pin slack_max]]
+      incr mended
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $mended
 }

@@ -274,29 +274,19 @@ if {[info exists route_end_iter]} {
   lappend route_args -droute_end_iter $route_end_iter
 }
 
-# Where the router still stops on a pin without access, the nets of the cells
-# around that pin lose their wires too, within a wider reach each time; after
-# three tries every signal net loses its wires and is routed again along its
-# guides.
-set reach 2.0
-for {set try 1} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$try <= 3 && [regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> pin_inst]} {
-    set inst [$block findInst $pin_inst]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $pin_inst]]
-    }
-    if {$inst ne "NULL"} {
-      set nets [nets_near $inst $reach]
-      puts "eco: detailed_route stopped ($message); [dict size $nets] nets within $reach um routed again"
-      puts $channel "detailed route stopped ($message); [dict size $nets] nets within $reach um routed again"
-      destroy_wires $nets
-      set reach [expr {2 * $reach}]
-      continue
-    }
+# Where the router stops on a pin without access (DRT-1231), every signal
+# net loses its wires and is routed again along its guides: the unchanged
+# nets keep the guides of the global-route stage, the changed ones have the
+# incremental route's. Taking the wires off the nets round the failing pin
+# alone, within 2, 4 and 8 um, did not converge: the bank's route then stood
+# at 275 violations for 60 iterations, and on the switch each try stopped on
+# another pin (R20, and this stage's first run with the level's layers).
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231} $output]} {
+    error "eco: detailed_route stopped: $message"
   }
   puts "eco: detailed_route stopped ($message); every signal net is routed again"
   puts $channel "detailed route stopped ($message); every signal net routed again"
@@ -306,7 +296,6 @@ for {set try 1} {1} {incr try} {
     }
   }
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args
-  break
 }
 global_connect
 write_db $build/5_2_eco.odb
