@@ -322,3 +322,21 @@ place_group [concat [port_group axi_*] core_rst_n] bottom \
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} \
   -corner_avoidance $pin_corner -min_distance 1 -min_distance_in_tracks
+
+# The partitions' abstracts leave out their top layer (M6, flow/lib/
+# abstract.tcl), so the core grid's M6 straps ran across every partition:
+# 118 VDD and 93 VSS shapes over their own M6 wires and straps (sign-off's
+# routing check found 22 shorts to them on R20's final top). An M6
+# obstruction over each partition keeps the grid's straps off it while the
+# grid is built, and comes off afterwards (flow/lib/pdn.tcl); the macro grid
+# still joins the partitions' M6 supply pins to the M7 straps above them
+# (1,170 vias a net in a trial on R20's floorplan, against none over the
+# partitions from the M6 straps).
+set pdn_obstructions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  lappend pdn_obstructions [odb::dbObstruction_create $block \
+    [[ord::get_db_tech] findLayer $block_top_layer] \
+    [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+}

@@ -54,8 +54,12 @@ set tap_distance     25
 
 set place_density    0.60
 
-# The pass-through's pins drive and take the fixed stage flops directly.
-set direct_ports     {pt_in* pt_out*}
+# The pass-through's pins drive and take the fixed stage flops directly,
+# except the valid bit, pt_in[543], which meets the stage's reset gate (an
+# AND2) first and so keeps its port buffer: without one, sign-off's
+# electrical check failed on it (port_buffers, R20's final top).
+set direct_ports     {pt_out* {pt_in\[?\]} {pt_in\[??\]} {pt_in\[[0-4]??\]} {pt_in\[5[0-3]?\]}
+                      {pt_in\[54[0-2]\]}}
 set setup_margin     10
 
 # Chains stitched in serpentine bands of this height (um); no flop left out.

@@ -23,8 +23,13 @@ set block [ord::get_db_block]
 # put 30 um from its driver to an OAI21 117 um away across a bank, went
 # round the bank on M2 and M3 (14 guides, about 345 um) with 248 ps of wire
 # delay, and setup fell from +19.6 ps before the ECO to -207.1 ps after it
-# (R20), where the same connection had run on M4 to M7 before.
-source flow/lib/layers.tcl
+# (R20), where the same connection had run on M4 to M7 before. A level may
+# keep the router's defaults (eco_route_layers 0): the bank's one new buffer
+# routed clean with them (R16 to R20), and with its layers its route ended
+# at 275, 164 or 9 violations, however its retries went (R21).
+if {![info exists eco_route_layers] || $eco_route_layers} {
+  source flow/lib/layers.tcl
+}
 
 proc extract {db spef} {
   exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -no_splash \
@@ -277,16 +282,34 @@ if {[info exists route_end_iter]} {
 # Where the router stops on a pin without access (DRT-1231), every signal
 # net loses its wires and is routed again along its guides: the unchanged
 # nets keep the guides of the global-route stage, the changed ones have the
-# incremental route's. Taking the wires off the nets round the failing pin
-# alone, within 2, 4 and 8 um, did not converge: the bank's route then stood
-# at 275 violations for 60 iterations, and on the switch each try stopped on
-# another pin (R20, and this stage's first run with the level's layers).
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
-set output [utl::teeStringEnd]
-if {$failed} {
+# incremental route's. A level may first take the wires off the nets round
+# the failing pin alone, within each reach of eco_retry_reach (um) in turn.
+# On the bank, 2 and 4 um ended clean (R16 to R20); on the switch each try
+# stopped on another pin and the route that followed stood at 8,036
+# violations (R20), and with the level's layers the bank's tries stood at
+# 275 for 60 iterations (R21).
+set reaches [expr {[info exists eco_retry_reach] ? $eco_retry_reach : {}}]
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
   if {![regexp {DRT-1231} $output]} {
     error "eco: detailed_route stopped: $message"
+  }
+  if {[llength $reaches] && [regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> pin_inst]} {
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $pin_inst]]
+    }
+    if {$inst ne "NULL"} {
+      set reaches [lassign $reaches reach]
+      set nets [nets_near $inst $reach]
+      puts "eco: detailed_route stopped ($message); [dict size $nets] nets within $reach um routed again"
+      puts $channel "detailed route stopped ($message); [dict size $nets] nets within $reach um routed again"
+      destroy_wires $nets
+      continue
+    }
   }
   puts "eco: detailed_route stopped ($message); every signal net is routed again"
   puts $channel "detailed route stopped ($message); every signal net routed again"
@@ -296,6 +319,7 @@ if {$failed} {
     }
   }
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args
+  break
 }
 global_connect
 write_db $build/5_2_eco.odb

@@ -57,3 +57,12 @@ if {[llength $masters]} {
 }
 
 pdngen
+
+# Obstructions that a level's floorplan script made for the grid alone
+# (pdn_obstructions) come off once it is built.
+if {[info exists pdn_obstructions]} {
+  foreach obstruction $pdn_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  unset pdn_obstructions
+}
