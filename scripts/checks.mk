@@ -85,6 +85,15 @@ check-flat-timing-selftest:
 	$(call expect_fail,flat_heavy_output,scripts/flat_timing --build $(CHECKS_CASES)/flat_timing \
 	  --constraints $(CHECKS_CASES)/flat_timing --spef dir_bank=$(CHECKS_CASES)/flat_timing/dir_bank_heavy_output.spef \
 	  --out $(CHECKS_SELF)/flat_heavy_output,^func +slow +setup WNS +-)
+	$(call expect_pass,flat_tap_cell,scripts/flat_timing --build $(CHECKS_CASES)/flat_timing \
+	  --constraints $(CHECKS_CASES)/flat_timing --netlist dir_top=$(CHECKS_CASES)/flat_timing/dir_top_tap.v \
+	  --out $(CHECKS_SELF)/flat_tap_cell)
+	$(call expect_fail,flat_unknown_cell,scripts/flat_timing --build $(CHECKS_CASES)/flat_timing \
+	  --constraints $(CHECKS_CASES)/flat_timing --netlist dir_top=$(CHECKS_CASES)/flat_timing/dir_top_unknown_cell.v \
+	  --out $(CHECKS_SELF)/flat_unknown_cell,u_unknown \(NOSUCHCELL_ASAP7_75t_L\) has no netlist)
+	$(call expect_fail,flat_missing_net,scripts/flat_timing --build $(CHECKS_CASES)/flat_timing \
+	  --constraints $(CHECKS_CASES)/flat_timing --spef dir_top=$(CHECKS_CASES)/flat_timing/dir_top_missing_net.spef \
+	  --out $(CHECKS_SELF)/flat_missing_net,^func +slow +setup 1 loaded nets without parasitics)
 
 check-slvt-selftest:
 	$(call expect_pass,slvt_good,scripts/slvt_share --build $(CHECKS_CASES)/flat_timing)

@@ -38,7 +38,31 @@ foreach {level file} $::env(FLAT_SPEFS) {
   }
   puts "flat instances $level [llength $instances]"
 }
+# Drivers without parasitics count only where they have loads: the tree's
+# dummy loads (clkload*) and the register files' unused read bits drive no
+# net, and a driver with nothing to drive has no wire to annotate.
 report_parasitic_annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set loaded {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+  if {$pin ne "" && [llength $loads] == 0} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+puts "flat unannotated [llength $loaded] loaded, $unloaded without loads [lrange $loaded 0 4]"
 
 # ----------------------------------------------------------------------------
 # Constraints and slack

@@ -189,6 +189,11 @@ names  = [
 reason = "reserved grant header bits are zero by specification"
 
 [[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI4-Lite responses are OKAY (0) or SLVERR (2) by the interface specification, so their low bit is zero"
+
+[[allow]]
 what   = "unread_input"
 names  = [
   "ag0_req_hdr[50]",

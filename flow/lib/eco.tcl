@@ -24,9 +24,8 @@ set block [ord::get_db_block]
 # round the bank on M2 and M3 (14 guides, about 345 um) with 248 ps of wire
 # delay, and setup fell from +19.6 ps before the ECO to -207.1 ps after it
 # (R20), where the same connection had run on M4 to M7 before. A level may
-# keep the router's defaults (eco_route_layers 0): the bank's one new buffer
-# routed clean with them (R16 to R20), and with its layers its route ended
-# at 275, 164 or 9 violations, however its retries went (R21).
+# keep the router's defaults (eco_route_layers 0), as the bank does, so
+# that its ECO writes the database that passed sign-off in R16 to R20.
 if {![info exists eco_route_layers] || $eco_route_layers} {
   source flow/lib/layers.tcl
 }
@@ -284,10 +283,12 @@ if {[info exists route_end_iter]} {
 # nets keep the guides of the global-route stage, the changed ones have the
 # incremental route's. A level may first take the wires off the nets round
 # the failing pin alone, within each reach of eco_retry_reach (um) in turn.
-# On the bank, 2 and 4 um ended clean (R16 to R20); on the switch each try
-# stopped on another pin and the route that followed stood at 8,036
-# violations (R20), and with the level's layers the bank's tries stood at
-# 275 for 60 iterations (R21).
+# The bank does (2, 4 and 8 um): its route then ends at 275 router
+# violations, which sign-off's routing and DRC checks did not report (R16 to
+# R20); after the stop, a new route of every net ended at 164, and with only
+# the changed cell's nets routed again at first, at 9 (R21). On the switch
+# each retry stopped on another pin and the route that followed stood at
+# 8,036 violations (R20).
 set reaches [expr {[info exists eco_retry_reach] ? $eco_retry_reach : {}}]
 while {1} {
   utl::teeStringBegin

@@ -35,6 +35,11 @@ if {[info exists blocks]} {
     lappend gds [file dirname $build]/$name/final.gds
   }
 }
+# The reader takes a LEF or GDS path relative to the DEF's folder: each is
+# given in full, or a block's LEF is not found and the block becomes an empty
+# dummy macro, with its mirrored copies out of place (R20's top).
+set lefs [lmap file $lefs {file normalize $file}]
+set gds  [lmap file $gds {file normalize $file}]
 exec $::env(KLAYOUT) -zz -r flow/lib/gds.py \
   -rd design_def=$build/6_final.def -rd top=$top -rd tech=$klayout_tech \
   -rd lefs=[join $lefs ,] -rd gds=[join $gds ,] \
