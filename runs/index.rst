@@ -450,3 +450,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Rebuild on a new machine, the top's route <r19_rebuild_and_top_route.rst>`__
    * - R20
      - `Clock-gate branches balanced, the top's pins against its obstructions <r20_gate_balance_and_top_pins.rst>`__
+   * - R21
+     - `The top's first full sign-off run, and the ECO's route <r21_top_signoff_and_eco_route.rst>`__
