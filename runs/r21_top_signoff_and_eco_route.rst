@@ -221,3 +221,56 @@ The project's own checks on R20's final netlists:
   from the banks into the switch). The registers' mean clock arrivals at SS: top 372.7 ps, banks
   372.3 to 422.3 ps, switch 587.4 ps.
 
+6 The bank again, and the IR split
+==================================
+
+``make dir_bank-finish`` with the bank's settings ``eco_route_layers 0`` and
+``eco_retry_reach {2.0 4.0 8.0}``: its floorplan stage ran again for the changed grid script
+and wrote the same database, so the chain went on at the ECO stage, which wrote R16 to R20's
+database again (SHA-256 ``13c7a1e8...``: DRT-1231 twice, retries within 2 and 4 um, 275
+violations, setup +41.4 ps, hold +6.0 ps); the finish stage with the new merge wrote the same
+final database (``96d0c3ba...``). ``signoff run signoff/dir_bank.toml -j 4 --record`` then
+ends ``SIGNOFF PASS dir_bank: 27 passed``, with the same figures as before.
+
+``scripts/ir_split`` on the three levels' reports (the switch's IR from a run of its own on
+its R20 database: VDD 0.579%, VSS 0.610%):
+
+.. code-block:: text
+
+   dir_top       6.885%  (over 1%)
+   dir_bank      1.430%  (within 2%)
+   dir_switch    0.610%  (within 2%)
+   rail          8.314%  (over 3%) dir_top and dir_bank
+   FAIL 2 of 4 items
+
+7 The top with this session's flow, on R20's views
+==================================================
+
+The top's stages were run outside make in a folder of their own, at eight threads, on R20's
+partition views with the flow of this session (grid, port buffers, the AXI enable register's
+aim, ``mend_hold``, the ECO's layers). Floorplan to global route took 5 minutes: the pass-through
+valid bit keeps its port buffer, the unread header bits go straight to the switch, and the tree
+stage's delay chains brought the top's registers to 459.4 ps. Global route: setup +10.6 ps,
+hold -5.6 ps (R20: +10.6 ps, -10.6 ps); ``mend_hold`` left ``axi_clken_q`` at -4.1 ps, since
+each buffer cost more than its 12.3 ps of setup. Detailed route: 0 violations after eight
+iterations (7,448, 1,110, 884, 99, 22, 7, 7, 0), 31 minutes.
+
+ECO, on the extracted route: before, setup +22.5 ps, hold -4.6 ps (``axi_clken_q`` alone);
+12 cells and 68 nets, its route 0 violations (372, 34, 29, 1, 1, 0); after, setup **+21.7 ps**
+(R20's ECO: -207.1 ps) and hold -3.7 ps. ``mend_hold`` refused a BUFx2 of the low threshold
+that gave hold +4.9 ps with 3.5 ps of setup, under its floor of 5 ps; it now takes the buffer
+that leaves the larger of the two slacks' smaller one (on R20's route a BUFx2 of the regular
+threshold: hold -0.9 ps, setup 4.7 ps), which this run did not have. The finish stage of this
+trial stopped at first for want of the KLayout path that make gives it, and was run again.
+
+8 Not finished
+==============
+
+- The switch's ECO with the level's layers and a new route of every net after the stop (ended
+  by the machine's memory), and then its finish, views and a sign-off run in one piece.
+- The top's build through make on the switch's new views, and its sign-off run with the merge,
+  grid, ECO and port fixes; the VSS drop in the north strip; a LEF with the partitions' M6 shapes
+  for sign-off's macros check.
+- Flat timing with port budgets that hold in a flat session, and the spread of the levels' mean
+  clock arrivals (switch 587 ps against 372 to 422 ps at SS).
+- Which of the bank's 275 router violations are real in its GDS.

@@ -32,12 +32,15 @@ proc repair_top_hold {hold_margin} {
       set_case_analysis 0 [get_ports scan_en]
     }
   }
-  mend_hold 5 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+  mend_hold 0 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 }
 
 # What repair_timing leaves short of hold gets one buffer in front of its data
-# pin where setup keeps setup_keep (ps): of the first master in the list that
-# brings hold to 0, or else of the one that leaves the smallest miss. The
+# pin, of the master in the list that leaves the larger of the two slacks'
+# smaller one, hold or setup less setup_keep (ps), where that beats the pin
+# without a buffer. On the top's route of R20's views with this flow (R21),
+# a BUFx2 of the low threshold took axi_clken_q from -4.6 to +4.9 ps of hold
+# with 3.5 ps of setup left, which a floor of 5 ps had refused. The
 # repair left axi_clken_q at -13.9 ps of hold (slow corner) with 31.0 ps of
 # setup on the extracted wires and inserted nothing, though a BUFx3 of the
 # regular threshold takes it to -1.6 ps with 6.8 ps of setup left (trial on
@@ -67,7 +70,7 @@ proc mend_hold {setup_keep masters} {
     set setup [get_property $pin slack_max]
     lassign [[$iterm getInst] getLocation] x y
     set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set best {}
+    set best [list {} [expr {min($hold, $setup - $setup_keep)}]]
     foreach master $masters {
       insert_buffer -buffer_cell $master -load_pins [list $pin] -location $place \
         -buffer_name mend_hold -net_name mend_hold_net
@@ -80,13 +83,12 @@ proc mend_hold {setup_keep masters} {
       puts [format "mend_hold: %s with %s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
               $name $master $hold $new_hold $setup $new_setup]
       mend_hold_undo [$driver getInst] $iterm
-      if {$new_setup < $setup_keep} continue
-      if {$best eq "" || $new_hold > [lindex $best 1]} {
-        set best [list $master $new_hold]
+      set worse [expr {min($new_hold, $new_setup - $setup_keep)}]
+      if {$worse > [lindex $best 1]} {
+        set best [list $master $worse]
       }
-      if {$new_hold >= 0} break
     }
-    if {$best ne ""} {
+    if {[lindex $best 0] ne ""} {
       insert_buffer -buffer_cell [lindex $best 0] -load_pins [list $pin] -location $place \
         -buffer_name mend_hold -net_name mend_hold_net
       puts [format "mend_hold: %s keeps a %s: hold %.1f ps, setup %.1f ps" $name [lindex $best 0] \
