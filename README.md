@@ -49,6 +49,7 @@ OCV and the uncertainties.
 | top, global and detailed route (trial) | 0 overflow, 0 violations | +11.4 ps, hold -2.2 ps at the global-route stage; 0 violations in 40 min; extracted -3.9 ps, hold -3.9 ps, 42 slew misses (264 in R16) before the ECO (switch's R17 global-route views) | R17 |
 | top, on the routed partitions' views | 0 overflow, 0 violations | tree: 2,742 hold buffers, -14.9 ps, hold -12.4 ps; global route 0 overflow, +10.6 ps, hold -10.6 ps, 18,120 cells; detailed route 0 violations after seven iterations (R19: 1,353); after the ECO (0 violations) extracted setup -207.1 ps, hold -13.1 ps | R20 |
 | top, sign-off (R20's final top) | SIGNOFF PASS | FAIL: 20 groups pass; setup -206.2 ps (one path, the ECO's net9619 round a bank on M2 and M3), hold -15.0 to -18.5 ps (axi_clken_q), slew up to 752 ps, VSS drop 6.88%, LVS and 81 DRC rules on the misplaced banks, 22 shorts from the grid's M6 straps, M6 LEF differences, structure lists; scan shift passes on all 35 chains | R21 |
+| top, trial with R21's flow on R20's views | 0 violations, timing met | global route +10.6 ps, hold -5.6 ps; detailed route 0 violations; after the ECO setup +21.7 ps (R20: -207.1 ps), hold -3.7 ps at axi_clken_q (outside make) | R21 |
 | flat timing (R20's finals) | met | register to register: setup -105.8 ps (net9619) and -75.2 ps (in the switch), hold -16.5 ps at FF from the banks into the switch; port paths fail by up to 456 ps on budgets that count from another reference when flat | R21 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
