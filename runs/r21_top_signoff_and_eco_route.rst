@@ -261,7 +261,10 @@ ECO, on the extracted route: before, setup +22.5 ps, hold -4.6 ps (``axi_clken_q
 that gave hold +4.9 ps with 3.5 ps of setup, under its floor of 5 ps; it now takes the buffer
 that leaves the larger of the two slacks' smaller one (on R20's route a BUFx2 of the regular
 threshold: hold -0.9 ps, setup 4.7 ps), which this run did not have. The finish stage of this
-trial stopped at first for want of the KLayout path that make gives it, and was run again.
+trial stopped at first for want of the KLayout path that make gives it, and was run again: the
+merge found every block at its DEF place (``u_bank0`` N, ``u_bank1`` FN, ``u_bank2`` FS,
+``u_bank3`` S, ``u_switch`` N) and wrote the GDS. No sign-off run was made on this trial, whose
+folder the sign-off configuration does not name.
 
 8 Not finished
 ==============
