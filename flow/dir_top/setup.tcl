@@ -34,6 +34,22 @@ if {[file exists $bank_lef] && [file exists $switch_lef]} {
 
 set macro_halo       1.0
 
+# The rows nearest a block's edge hold cells, and within the halo the core
+# grid gives their rails no vias up to the straps: on R20's final top, the
+# row just north of the north banks (VSS rail at y 277.56 um, 0.136 um from
+# their edge) and the row just north of the switch (196.56 um, 1.016 um)
+# were fed only from their ends along M1 and M2, and VSS dropped 6.88% at
+# the middle of the north strip (sign-off's ir check, R21). On the sides
+# without pins the grid comes to 0.05 um of a bank, and 0.9 um of the
+# switch, whose pins face the banks on both edges.
+set grid_halo {
+  u_bank0  {1.0 1.0  1.0 0.05}
+  u_bank1  {1.0 1.0  1.0 0.05}
+  u_bank2  {1.0 0.05 1.0 1.0}
+  u_bank3  {1.0 0.05 1.0 1.0}
+  u_switch {1.0 0.9  1.0 0.9}
+}
+
 set pin_corner       2.0
 
 set min_layer        M1

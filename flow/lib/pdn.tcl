@@ -50,6 +50,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend masters [$master getName]
   }
 }
+# The core grid keeps the placement halo from every block, unless the level
+# gives some instances halos of their own, side by side (grid_halo: instance
+# and {left bottom right top} in um).
+if {[info exists grid_halo]} {
+  set index 0
+  foreach {instance halo} $grid_halo {
+    define_pdn_grid -name macros_[incr index] -voltage_domains Core -macro \
+      -instances $instance -halo $halo
+    add_pdn_connect -grid macros_$index -layers $macro_supply_layers {*}[cut_pitch {*}$macro_supply_layers]
+  }
+}
 if {[llength $masters]} {
   define_pdn_grid -name macros -voltage_domains Core -macro -cells $masters \
     -halo [lrepeat 4 $macro_halo]
