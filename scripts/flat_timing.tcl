@@ -68,11 +68,22 @@ puts "flat unannotated [llength $loaded] loaded, $unloaded without loads [lrange
 # Constraints and slack
 # ----------------------------------------------------------------------------
 
+# The SDC counts port budgets from the register nearest the mean clock
+# arrival (at_mean_arrival), which it measures only on a built tree; without
+# this flag every clock was still ideal there, no register was chosen, and the
+# budgets counted from the clock's source (197 ps before the AXI registers at
+# SS on R20's finals). In a flat session the mean takes in every level's
+# registers.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "flat reference $clock $pin [get_property [get_pins $pin] arrival_max_rise]"
+}
 
 proc worst_endpoint {delay} {
-  set path [lindex [find_timing_paths -path_delay $delay] 0]
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
   if {$path eq ""} {
     return -
   }

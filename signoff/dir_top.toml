@@ -78,13 +78,13 @@ model = ["models/fakeregfile_64x64.v"]
 # hardened partitions, from their own databases
 [[macro]]
 name = "dir_bank"
-lef  = "build/dir_bank/dir_bank.lef"
+lef  = "build/dir_top/dir_bank.route.lef"
 gds  = "build/dir_bank/final.gds"
 lib  = { slow = "build/dir_bank/dir_bank_SS.lib", typical = "build/dir_bank/dir_bank_TT.lib", fast = "build/dir_bank/dir_bank_FF.lib" }
 
 [[macro]]
 name = "dir_switch"
-lef  = "build/dir_switch/dir_switch.lef"
+lef  = "build/dir_top/dir_switch.route.lef"
 gds  = "build/dir_switch/final.gds"
 lib  = { slow = "build/dir_switch/dir_switch_SS.lib", typical = "build/dir_switch/dir_switch_TT.lib", fast = "build/dir_switch/dir_switch_FF.lib" }
 

@@ -94,6 +94,10 @@ foreach name $blocks {
   if {[llength $rects] == 0} {
     error "$name.$block_top_layer holds no shapes"
   }
+  # The master as the top is routed with it, abstract and top-layer shapes
+  # together: sign-off's macros check compares the final database's master
+  # with this LEF (signoff/dir_top.toml).
+  odb::write_macro_lef [$master getLib] $build/$name.route.lef
 }
 
 # Off-grid partition pins
