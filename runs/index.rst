@@ -452,3 +452,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Clock-gate branches balanced, the top's pins against its obstructions <r20_gate_balance_and_top_pins.rst>`__
    * - R21
      - `The top's first full sign-off run, and the ECO's route <r21_top_signoff_and_eco_route.rst>`__
+   * - R22
+     - `The top's grid beside the blocks, the routed masters, the switch's ECO <r22_rebuild_with_r21_fixes.rst>`__

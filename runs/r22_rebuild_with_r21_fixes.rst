@@ -1,0 +1,91 @@
+=====================================================================
+R22 The top's grid beside the blocks, the routed masters, the switch's ECO
+=====================================================================
+
+Sections 1 to 4 read R20's final databases and R21's sign-off reports; section 5 onwards are
+builds through make with the flow of this run's commits.
+
+1 The top's VSS drop: rows inside the grid's halo
+=================================================
+
+Sign-off's ir check on R20's final top read VSS at 6.88% (48.2 mV) at ``pt_stage1[41]``. In its
+voltage file, every instance over 10 mV stands on one of two rows: the rail at y = 277.56 um
+(1,579 instances, up to 48.2 mV) and the rail at y = 196.56 um (1,711, up to 35.4 mV). Along
+each, the drop rises from both ends of the row towards the middle, as on a rail fed only at its
+ends; on every other row VSS stays under 4.5 mV.
+
+The rail at 277.56 um lies 0.136 um north of the north banks (their edge at 277.424 um), the
+one at 196.56 um 1.016 um north of the switch (195.544 um). The core grid keeps the blocks'
+1 um halo, and pdngen puts no via stack from M2 up to M5 inside it: across the die the rail at
+277.56 um had 13 stacks, the rails above it 63. The rows themselves were not cut, since the
+first pass-through stage stands in them (``ODB-0386``: the row holds placed instances and
+will not be cut), and the tap inserter cuts only rows that overlap a block.
+
+The top now gives each block a grid halo of its own (``grid_halo`` in
+``flow/dir_top/setup.tcl``, read by ``flow/lib/pdn.tcl``): 0.05 um on the banks' sides without
+pins, 0.9 um at the switch, whose pins face the banks on both long edges, and 1 um elsewhere.
+In a trial floorplan on R20's views both rails have 63 stacks (13 before). The bank's and the
+switch's floorplans, which do not set it, come out byte-identical (``2_floorplan.odb``,
+SHA-256 ``241bed2b...`` and ``53dfdd32...``).
+
+2 The partitions' masters as routed
+===================================
+
+The route stage adds each partition's M6 shapes to its master (``flow/dir_top/blocks.tcl``),
+so the final database's ``dir_bank`` and ``dir_switch`` differ from their abstracts on M6, and
+sign-off's macros check failed on them (R21). The route stage now writes each master as routed
+(``odb::write_macro_lef``) to ``build/dir_top/NAME.route.lef``, and ``signoff/dir_top.toml``
+names those. ``signoff run --only macros`` on R20's final top with the masters written from it
+passed all 12 items, and asked for the pending row to go.
+
+3 Flat timing's port budgets
+============================
+
+The top's SDC counts port budgets from the register nearest the mean clock arrival, which it
+measures only once the tree is marked built. The flat session did not mark it, so no register
+was chosen and the budgets counted from the clock's source: in R21's flat run the AXI ports'
+external delay began at 197.2 ps (the gate's output) while their registers took the clock at
+about 460 ps. With the flag set before the SDC, the flat session at SS on R20's finals chose
+``u_axi_slave.write_data[30]`` (461.8 ps), ``u_writeback.queue[0][12]`` (497.1 ps; the mean
+now takes in every level's registers) and ``pt_stage1[315]`` (218.0 ps); setup is then
+-206.2 ps on the top's own worst path (``axi_araddr[3]`` to ``axi_rdata[7]``, as sign-off
+found at the top) in place of -447.9 ps, and hold -24.8 ps at ``axi_rdata[20]`` SI.
+
+4 Two of the bank's router violations in its GDS
+================================================
+
+The bank's ECO route ends at 275 violations (112 shorts, 108 end-of-line keep-outs, 32
+spacing, R21). Two shorts were looked up in the bank's ``final.gds``: at the first (M2,
+``net2505`` against ``net2521``, x 27.931 um, y 2.844 um) the only metal is two shapes of
+``net2505`` (its wire and the landing of its VIA23, as the DEF gives them); at the second (M2,
+x 11.911 um, y 19.746 um) one M2 shape. The other 273 have not been looked at.
+
+5 The switch's ECO with the level's layers
+==========================================
+
+``make dir_switch-finish`` ran the switch's ECO with the level's layers (flow of commit
+``0eecb59``; ``flow/lib/eco.tcl`` unchanged since ``04250c1``). Before: setup -124.2 ps, hold
++0.2 ps on the route stage's extracted wires. The repair resized 164 cells (154 of them a
+threshold-voltage swap), added 6 buffers for setup, 34 for slew and 23 for hold; 141 cells were
+swapped in place with their wires, and 383 nets were to be routed again. The detailed route
+stopped on ``u_bank_response1.entries[188]`` SE (DRT-1231, no access point), and every signal
+net then lost its wires and was routed again along its guides, at ten threads in 95.8 minutes
+(peak 34.5 GB): 50,718, 16,342, 15,090, 5,358, 4,571 violations over the first five
+iterations, then 4,471 from the eighth and 4,470 from the thirtieth to the sixty-fourth, each
+iteration in under a minute. The 4,470 left are 2,087 shorts, 1,588 end-of-line keep-outs,
+432 spacing and 363 others, most of them in the switch's middle (x 90 to 190 um, y 30 to
+60 um). After: setup -84.4 ps, TNS -16,587 ps, hold -0.1 ps (R20's ECO: 8,036 violations, and
+sign-off -75.2 ps). The route stage, from the same guides but with the global-route stage's
+database, had ended at 0 (R20), so the full new route after the stop does not reproduce it.
+
+6 The switch's sign-off, in one run
+===================================
+
+``signoff run signoff/dir_switch.toml -j 4 --record`` on the final database of section 5 ran
+every group in one run (57 minutes): SIGNOFF OPEN, 24 groups pass, slack and electrical open
+(both on the pending list). Setup -84.4 ps at SS (837 of 32,316 endpoints, 16.59 ns in all),
+hold -0.15 ps at FF on one path; 4 pins over the slew limit at each corner, up to 341.4 ps.
+Clocks pass (port-register skew 43.2 ps at SS against 55.6 ps), IR 0.579% VDD and 0.607% VSS,
+power 60.70 mW (TT, workload), routing (0 shorts, 0 opens), LVS, and DRC on 62 of the 308
+windows. The router's 4,470 violations of section 5 do not appear in sign-off's routing, DRC
+or LVS checks. The figures are in ``runs/signoff.csv``.
