@@ -89,3 +89,108 @@ Clocks pass (port-register skew 43.2 ps at SS against 55.6 ps), IR 0.579% VDD an
 power 60.70 mW (TT, workload), routing (0 shorts, 0 opens), LVS, and DRC on 62 of the 308
 windows. The router's 4,470 violations of section 5 do not appear in sign-off's routing, DRC
 or LVS checks. The figures are in ``runs/signoff.csv``.
+
+7 The top rebuilt through make
+==============================
+
+``make dir_top-finish`` (flow of commit ``6cfab84``, eight threads) wrote the banks' views
+again (their final database had been rewritten by R21's finish) and the switch's from section
+5, then built the top from its floorplan. With each block's own grid halo the floorplan's
+``pdngen`` gave 41 ``PDN-0110`` warnings (no M5 to M6 via where an M6 strap only grazes the
+switch's 0.9 um halo, at y = 196.52 um). Figures by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - tree
+     - 18,536 cells, setup -13.6 ps, hold +4.3 ps (placement estimates)
+   * - global route
+     - 0 overflow on M2 to M7 (15.7% used), setup -0.4 ps, hold +5.0 ps after the repair
+       (the report's hold line, -25.1 ps, is taken before the last hold round), 18,590 cells
+   * - detailed route
+     - 7,568, 1,082, 926, 43, 6, 4, 4, 1 ... 0 violations in 18 iterations, 26.4 minutes,
+       peak 15.0 GB
+   * - ECO
+     - before: setup +4.5 ps, hold -5.1 ps; 8 slew buffers, 3 resized, 26 hold buffers (no
+       mend_hold needed); 412 nets routed again, 0 violations; after: setup +4.5 ps, hold
+       -0.0 ps
+   * - finish
+     - every block at its DEF place in the merged GDS (``u_bank0`` N, ``u_bank1`` FN,
+       ``u_bank2`` FS, ``u_bank3`` S, ``u_switch`` N); 3.2% SLVT
+
+8 The top's sign-off
+====================
+
+``signoff run signoff/dir_top.toml -j 8 --record`` on the top of section 7 (50 minutes):
+SIGNOFF FAIL, 20 groups pass. Routing, DRC and LVS passed and failed only on their pending
+rows, which are removed; macros passed with the routed masters' LEF (section 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Result
+   * - slack
+     - setup met in func and shift at SS, TT and FF: +13.3 ps at SS (``axi_clken`` to
+       ``axi_clken_q``), +56.9 ps TT, +81.8 ps FF; hold +11.3 ps SS, +4.6 ps TT, -3.2 ps FF
+       (func) and -3.3 ps (shift), two endpoints, ``scan_in[21]`` into the switch's
+       ``scan_in[5]`` pin
+   * - clocks
+     - ``axi_clken_q`` 60.3 ps before the core_clk port registers' mean at SS (limit
+       55.6 ps; its leaf was aimed 55 ps early); clock slew 122.1 ps at TT on 4 pins, the AXI
+       read-data registers ``axi_rdata[21]``, ``[22]``, ``[25]`` and ``[31]``, which stand at
+       x = 333 to 336 um, 100 um east of the AXI ports, on one leaf with ``axi_rdata[23]``
+       driven by ``wire5713`` (BUFx16f, added in the tree stage) at (237.5, 7.6) um
+   * - electrical, structure
+     - the 104 request header inputs that the switch does not read meet its pins with no port
+       buffer, and the 104 [[allow]] unread_input names match no finding: at the top those
+       inputs are read by the switch's pins. R21's change (no buffers) is undone in the flow,
+       and the names leave the top's configuration; not yet built or run
+   * - ir
+     - VDD 2.89% (20.2 mV) at ``u_bank2``, VSS 2.70% at ``u_switch``. In ``ir/VDD.current.csv``
+       the bank's current enters at x = 99.486 um, the middle of each of its 13 M6 supply
+       stripes, and goes mostly through the one V6 via nearest to it: on the stripe at
+       y = 46.055 um, 6.43 mA flows east to the via at x = 100.92 um (5.91 mA through it) and
+       1.49 mA west. The north strip's drop of R21 is gone (no row over 5 mV there)
+   * - levels
+     - the switch's report says OPEN (section 6); the bank's PASS
+   * - power
+     - 365.5 mW at TT on the workload, 348.8 mW of it the partitions' own runs
+
+``make check-ir`` then splits the drop: top 2.892% (over its 1%), bank 1.430%, switch 0.607%,
+rail 4.322% (over 3%).
+
+9 The project's checks on R22's finals
+======================================
+
+``make -k check-four-state check-scan check-flat-timing check-slvt``: four-state simulation
+passes; scan shift passes at every level (bank 3,447 flops, switch 16,130, top 32,342 on
+chains); SLVT 3.6% of 157,304 cells; flat timing fails 4 of 8 items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - -80.9 ps at ``u_switch/ag2_gnt_data[199]`` (the switch's own miss)
+     - +12.2 ps
+   * - func, FF
+     - +68.7 ps
+     - -17.5 ps at ``u_switch/u_bank_response2.in_data_q[236]`` (from a bank)
+   * - shift, SS
+     - +1106.9 ps
+     - -32.4 ps at ``axi_clken_q``
+   * - shift, FF
+     - +1109.0 ps
+     - -25.7 ps at ``u_switch/u_agent_grant2.hdr_credit_q``
+
+The flat session now chooses its reference registers as the levels' SDC does (section 3), so
+the port paths no longer fail on a reference taken from the clock's source. The levels' mean
+arrivals at SS are 363.6 ps (top), 379.8 to 415.3 ps (banks) and 591.6 ps (switch).

@@ -10,20 +10,21 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 ![dir_top placed, with the four banks and the switch](runs/dir_top_place_centred.png)
 
-The design is **not signed off**. The bank passes every sign-off check (SIGNOFF PASS, R20),
-though its ECO's route ends at 275 router violations that sign-off's checks do not report
-(R21). The switch's sign-off groups, run in parts on its R20 database, pass but for setup
-(-75.2 ps) and slew (8 pins); its clocks now pass (port-register skew 43.3 ps). Every check of
-sign-off has now run on the top (R21, on R20's final top): it fails on structure, macros, IR,
-DRC, LVS, slack, electrical and levels. The causes found are in the flow, and fixed there but
-not yet built: the ECO's incremental route ran without the level's routing layers (the
-top's -206 ps and 752 ps slew on one net), the GDS merge put three of the four banks out of
-place (LVS, most DRC markers), and the top's core grid ran M6 straps across the partitions
-(22 shorts). The RTL is frozen, and the outline is set (section 8.1 of the specification).
+The design is **not signed off**. R22 rebuilt the switch and the top through make with the
+fixes of R21 and ran sign-off in full on both. The bank passes every check (SIGNOFF PASS on
+its current GDS, R21), though its ECO's route ends at 275 router violations that sign-off's
+checks do not report. The switch's first sign-off run in one piece is SIGNOFF OPEN: 24 groups
+pass, setup misses by 84.4 ps and 4 pins by slew. The top now meets setup in both modes at
+SS, TT and FF, and passes routing, macros, LVS and DRC; it fails on hold at FF (-3.2 ps, a
+scan input into the switch), clock slew (122 ps on one AXI leaf) and port skew (axi_clken_q,
+60.3 ps against 55.6 ps), port buffers and the [[allow]] list on 104 unread header inputs, and
+IR (2.89% VDD, where the analysis feeds each partition's current in at the middle of each of
+its supply stripes); see the table and `signoff/pending`. The RTL is frozen, and the outline
+is set (section 8.1 of the specification).
 
 ## Targets and results
 
-The figures come from the runs named in the last column, listed in `runs/index.rst`. The bank's
+The figures come from the runs named in the last column, listed in `runs/index.rst`. R22's switch and top figures come from the flow of commit `6cfab84` (the switch's stages up to its ECO unchanged since `a225eeb`), with the checks' scripts of that commit. The bank's
 come from the flow of commit `9f293f7` (its stages up to the global route unchanged since
 `bb616fc`; its ECO stage, run again with the script of commit `af8bf08`, wrote the same
 database; that stage, run again on the scripts of commits `0dee339` and `e29e048`, wrote it
@@ -44,23 +45,25 @@ OCV and the uncertainties.
 | switch, after its clock tree | 1.111 ns | +10.8 ps WNS, 0 TNS, hold +10.0 ps (estimated wires), with the clock gates' branches brought to one arrival (R19: -30.1 ps) | R20 |
 | switch, global route | 0 overflow, timing met | -44.6 ps WNS, TNS -1,139.0 ps, hold +7.8 ps after the repair; 60,005 cells, 0 overflow (R19: -56.1 ps, TNS -4,018 ps) | R20 |
 | switch, detailed route | 0 violations | 0, in 69 min at ten threads; extracted -124.2 ps setup, +0.2 ps hold before the ECO | R20 |
-| switch, ECO and final database | timing met, 0 violations | the ECO's route stopped four times on pins without access and ended at 8,036 violations; sign-off: setup -75.2 ps, hold -2.1 ps, 8 (SS) pins over the slew limit (up to 347.2 ps); LVS, IR, power, DRC, routing and clocks pass (port-register skew 43.3 ps, R21) | R20, R21 |
+| switch, ECO and final database | timing met, 0 violations | the ECO, on the level's layers, stopped on a pin without access and routed every net again: 4,470 router violations (sign-off's routing, DRC and LVS pass); sign-off in one run: SIGNOFF OPEN, 24 groups pass, setup -84.4 ps (837 endpoints), hold -0.15 ps, 4 pins over the slew limit (up to 341.4 ps); clocks (port-register skew 43.2 ps), IR (0.61%), power 60.70 mW, DRC (62 of 308 windows) pass (R20: -75.2 ps, 8 pins) | R22 |
 | top, after its tree (trial) | 1.111 ns | +4.6 ps WNS, 0 TNS, hold +4.9 ps (first pass-through stage on its own clock branch; R11 switch views); -9.8 ps, hold -5.5 ps on the switch's global-route views | R16 |
 | top, global and detailed route (trial) | 0 overflow, 0 violations | +11.4 ps, hold -2.2 ps at the global-route stage; 0 violations in 40 min; extracted -3.9 ps, hold -3.9 ps, 42 slew misses (264 in R16) before the ECO (switch's R17 global-route views) | R17 |
 | top, on the routed partitions' views | 0 overflow, 0 violations | tree: 2,742 hold buffers, -14.9 ps, hold -12.4 ps; global route 0 overflow, +10.6 ps, hold -10.6 ps, 18,120 cells; detailed route 0 violations after seven iterations (R19: 1,353); after the ECO (0 violations) extracted setup -207.1 ps, hold -13.1 ps | R20 |
 | top, sign-off (R20's final top) | SIGNOFF PASS | FAIL: 20 groups pass; setup -206.2 ps (one path, the ECO's net9619 round a bank on M2 and M3), hold -15.0 to -18.5 ps (axi_clken_q), slew up to 752 ps, VSS drop 6.88%, LVS and 81 DRC rules on the misplaced banks, 22 shorts from the grid's M6 straps, M6 LEF differences, structure lists; scan shift passes on all 35 chains | R21 |
 | top, trial with R21's flow on R20's views | 0 violations, timing met | global route +10.6 ps, hold -5.6 ps; detailed route 0 violations; after the ECO setup +21.7 ps (R20: -207.1 ps), hold -3.7 ps at axi_clken_q (outside make) | R21 |
-| flat timing (R20's finals) | met | register to register: setup -105.8 ps (net9619) and -75.2 ps (in the switch), hold -16.5 ps at FF from the banks into the switch; port paths fail by up to 456 ps on budgets that count from another reference when flat | R21 |
+| top, rebuilt on R22's views | 0 overflow, 0 violations, timing met | global route 0 overflow, -0.4 ps, hold +5.0 ps; detailed route 0 violations (18 iterations, 26 min); ECO setup +4.5 ps, hold -0.0 ps, 0 violations; every block at its place in the GDS | R22 |
+| top, sign-off (R22) | SIGNOFF PASS | FAIL: 20 groups pass, routing, macros, LVS and DRC (198 of 986 windows) among them; setup met at SS, TT and FF in both modes (+13.3 ps at SS), hold -3.2 ps at FF (a scan input into the switch); clocks: port skew 60.3 ps at axi_clken_q, clock slew 122 ps on one AXI leaf; port buffers and the [[allow]] list on 104 unread header inputs; IR 2.89% VDD, 2.70% VSS where the analysis feeds each partition's current in at its stripes' middles; levels open on the switch; power 365.5 mW (TT) | R22 |
+| flat timing (R22's finals) | met | func: setup -80.9 ps at SS (inside the switch), hold -17.5 ps at FF (banks into the switch); shift: hold -32.4 ps at SS (axi_clken_q), -25.7 ps at FF (in the switch); port budgets now count from the register nearest the mean arrival of all levels' registers; level means at SS: top 363.6 ps, banks 379.8 to 415.3 ps, switch 591.6 ps | R22 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
 | switch utilization at start | 50% | 30.4% (row made 103.2 um tall, section 8.4 of the specification) | R08 |
 | channels between partitions | at most 12 um | 11.47 and 11.73 um | R06 |
 | outline | 1.2:1 | 339.528 x 282.940 um, 1.200, set at RTL freeze | R06 |
-| SLVT share | at most 35% | bank 4.8%, switch 2.2%, top 3.4%, 3.6% of the block's 156,811 cells (final netlists) | R21 |
+| SLVT share | at most 35% | bank 4.8%, switch 2.2%, top 3.2%, 3.6% of the block's 157,304 cells (final netlists) | R22 |
 | global route overflow | 0 | bank 0; switch 0; top 0 after its tree (trials, was 827 after fifty rounds in R15) | R16, R17 |
-| DRC, LVS | clean | bank clean (258 rules, no marker judged; sign-off leaves out 14 rules that stock blocks break too); switch: sign-off's DRC (62 of 308 windows) and LVS pass on its final GDS; top: 81 rules and LVS fail where the merge put three banks out of place | R16, R20, R21 |
-| static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS; top VDD 0.65%, VSS 6.88% in the north strip | R16, R21 |
+| DRC, LVS | clean | bank clean (258 rules, no marker judged; sign-off leaves out 14 rules that stock blocks break too); switch: DRC (62 of 308 windows) and LVS pass; top: DRC (198 of 986 windows) and LVS pass on the merged GDS | R16, R22 |
+| static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS; switch 0.58% VDD, 0.61% VSS; top 2.89% VDD, 2.70% VSS at the partitions' supply pins (north strip's 6.88% of R21 gone); rail 4.32% | R16, R22 |
 | gate-level bench | every run | bank 22 of 22 (synthesized and final netlists); bank scan shift passes on its final netlist | R16 |
 | mutants caught | 85% and 70% | top 29/30, bank 29/30, switch 30/30; control 20, 20, 20 of 20 | R07, CI |
 | coverage | 90% lines and branches | top 100% and 100%; passes at every level in CI | CI |
@@ -90,24 +93,26 @@ Closed:
   its global route with 0 overflow and timing met (R14, R17), and its detailed route down to
   2 violations, with soft bands along its bank-facing edges and delay cells for the hold of
   its bank-facing inputs (R17)
+- the top and the switch built through make to GDS and signed off in full, each in one run
+  (R22): the top's routing, macros, LVS and DRC pass with every block in place and the core
+  grid off the partitions, and setup is met at every corner
 - coverage in CI
 
 Open:
-- the top's rebuild with the flow's fixes of R21: the ECO's incremental route on the level's
-  layers (`flow/lib/eco.tcl`), the GDS merge with full paths and a check of each block's place
-  (`flow/lib/gds.py`), the core grid's M6 straps kept off the partitions
-  (`flow/dir_top/floorplan.tcl`), the AXI enable register's hold (`flow/dir_top/hold.tcl`,
-  `flow/dir_top/cts.tcl`), port buffers as sign-off's structure and electrical checks expect;
-  then its sign-off run again. Not yet looked at: the top's VSS drop (6.88%) in the north strip,
-  and a LEF for each partition with the M6 shapes that the route stage adds (sign-off's macros
-  check)
-- the switch's ECO with the level's layers and a new route of every net after a stop on a pin
-  without access (its first run was ended by the machine's memory, R21), its setup (-75.2 ps)
-  and slew (8 pins), and one sign-off run in full on its final GDS
-- flat timing: port budgets that hold in a flat session, and the 215 ps between the switch's
-  registers' mean arrival and the banks' (R21)
-- the bank's ECO route, which ends at 275 router violations that sign-off does not report
-  (R16 to R21); which of them are real in its GDS has not been looked at
+- the top's rebuild with this landing's fixes, not yet built: the unread header inputs' port
+  buffers and the [[allow]] list (`flow/dir_top/setup.tcl`, `signoff/dir_top.toml`), and the
+  AXI enable register's leaf aimed 40 ps early (`flow/dir_top/cts.tcl`); still to be found:
+  the AXI read-data leaf's slew (four registers placed 100 um from the ports), the hold of
+  the scan inputs into the switch at FF (-3.2 ps), and how the top's IR can meet 1% when each
+  partition's current is fed in at its stripes' middles (more V6 cuts, straps over those
+  points)
+- the switch: setup (-84.4 ps) and slew (4 pins); its ECO's route after a stop on a pin without
+  access ends at 4,470 router violations and loses the route stage's slack (R22)
+- flat timing: hold from the banks into the switch (-17.5 ps at FF), which the top's run on
+  the switch's views does not show, and the 228 ps between the switch's registers' mean
+  arrival and the top's at SS (R22)
+- the bank's ECO route, which ends at 275 router violations that sign-off does not report;
+  two of them looked up in its GDS show no second net's metal (R22), the rest not looked at
 - the ECO revision and the hand-off views
 - two mutants survive, with the tests tried in `runs/r07_bench_and_mutants.rst`
 - the misses of the project's own checks and of sign-off stand in `signoff/pending`
