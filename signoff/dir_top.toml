@@ -193,115 +193,6 @@ what   = "constant_output"
 names  = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the AXI4-Lite responses are OKAY (0) or SLVERR (2) by the interface specification, so their low bit is zero"
 
-[[allow]]
-what   = "unread_input"
-names  = [
-  "ag0_req_hdr[50]",
-  "ag0_req_hdr[51]",
-  "ag0_req_hdr[56]",
-  "ag0_req_hdr[57]",
-  "ag0_req_hdr[58]",
-  "ag0_req_hdr[59]",
-  "ag0_req_hdr[60]",
-  "ag0_req_hdr[61]",
-  "ag0_req_hdr[62]",
-  "ag0_req_hdr[63]",
-  "ag0_req_hdr[64]",
-  "ag0_req_hdr[65]",
-  "ag0_req_hdr[66]",
-  "ag0_req_hdr[67]",
-  "ag0_req_hdr[68]",
-  "ag0_req_hdr[69]",
-  "ag0_req_hdr[70]",
-  "ag0_req_hdr[71]",
-  "ag0_req_hdr[72]",
-  "ag0_req_hdr[73]",
-  "ag0_req_hdr[74]",
-  "ag0_req_hdr[75]",
-  "ag0_req_hdr[76]",
-  "ag0_req_hdr[77]",
-  "ag0_req_hdr[78]",
-  "ag0_req_hdr[79]",
-  "ag1_req_hdr[50]",
-  "ag1_req_hdr[51]",
-  "ag1_req_hdr[56]",
-  "ag1_req_hdr[57]",
-  "ag1_req_hdr[58]",
-  "ag1_req_hdr[59]",
-  "ag1_req_hdr[60]",
-  "ag1_req_hdr[61]",
-  "ag1_req_hdr[62]",
-  "ag1_req_hdr[63]",
-  "ag1_req_hdr[64]",
-  "ag1_req_hdr[65]",
-  "ag1_req_hdr[66]",
-  "ag1_req_hdr[67]",
-  "ag1_req_hdr[68]",
-  "ag1_req_hdr[69]",
-  "ag1_req_hdr[70]",
-  "ag1_req_hdr[71]",
-  "ag1_req_hdr[72]",
-  "ag1_req_hdr[73]",
-  "ag1_req_hdr[74]",
-  "ag1_req_hdr[75]",
-  "ag1_req_hdr[76]",
-  "ag1_req_hdr[77]",
-  "ag1_req_hdr[78]",
-  "ag1_req_hdr[79]",
-  "ag2_req_hdr[50]",
-  "ag2_req_hdr[51]",
-  "ag2_req_hdr[56]",
-  "ag2_req_hdr[57]",
-  "ag2_req_hdr[58]",
-  "ag2_req_hdr[59]",
-  "ag2_req_hdr[60]",
-  "ag2_req_hdr[61]",
-  "ag2_req_hdr[62]",
-  "ag2_req_hdr[63]",
-  "ag2_req_hdr[64]",
-  "ag2_req_hdr[65]",
-  "ag2_req_hdr[66]",
-  "ag2_req_hdr[67]",
-  "ag2_req_hdr[68]",
-  "ag2_req_hdr[69]",
-  "ag2_req_hdr[70]",
-  "ag2_req_hdr[71]",
-  "ag2_req_hdr[72]",
-  "ag2_req_hdr[73]",
-  "ag2_req_hdr[74]",
-  "ag2_req_hdr[75]",
-  "ag2_req_hdr[76]",
-  "ag2_req_hdr[77]",
-  "ag2_req_hdr[78]",
-  "ag2_req_hdr[79]",
-  "ag3_req_hdr[50]",
-  "ag3_req_hdr[51]",
-  "ag3_req_hdr[56]",
-  "ag3_req_hdr[57]",
-  "ag3_req_hdr[58]",
-  "ag3_req_hdr[59]",
-  "ag3_req_hdr[60]",
-  "ag3_req_hdr[61]",
-  "ag3_req_hdr[62]",
-  "ag3_req_hdr[63]",
-  "ag3_req_hdr[64]",
-  "ag3_req_hdr[65]",
-  "ag3_req_hdr[66]",
-  "ag3_req_hdr[67]",
-  "ag3_req_hdr[68]",
-  "ag3_req_hdr[69]",
-  "ag3_req_hdr[70]",
-  "ag3_req_hdr[71]",
-  "ag3_req_hdr[72]",
-  "ag3_req_hdr[73]",
-  "ag3_req_hdr[74]",
-  "ag3_req_hdr[75]",
-  "ag3_req_hdr[76]",
-  "ag3_req_hdr[77]",
-  "ag3_req_hdr[78]",
-  "ag3_req_hdr[79]",
-]
-reason = "the agent field is replaced by the port number, and status and reserved bits of a request are ignored"
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -271,10 +271,13 @@ proc delay_ahead {iterm count} {
 # early, the register kept 31.0 ps of setup and -13.9 ps of hold (slow
 # corner) on the detailed router's extracted wires (R20), and one delay
 # buffer less (55 ps early) moves about 25 ps from setup to hold. Sign-off's
-# port-skew check does not count this register: its core_clk port registers
-# were within 18.6 ps of their mean at the slow corner with this one 44.5 ps
-# before it (clocks group on R20's final top).
-set leaf_offsets [dict create core_clk {axi_clken_q* 55.0}]
+# port-skew check counts this register among the core_clk port registers:
+# 44.5 ps before their mean at the slow corner aimed 30 ps early (R20), and
+# 60.3 ps aimed 55 ps early, over the 55.6 ps limit, while the hold repair
+# then left it no miss (R22's final top). Aimed 40 ps early, it should stand
+# about 51 ps before the mean, and the hold repair and mend_hold take the
+# rest.
+set leaf_offsets [dict create core_clk {axi_clken_q* 40.0}]
 foreach inst [$block getInsts] {
   if {[string match axi_clken_q* [$inst getName]]} {
     set clken_clock [$inst findITerm CLK]

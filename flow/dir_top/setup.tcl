@@ -73,15 +73,13 @@ set place_density    0.60
 # The pass-through's pins drive and take the fixed stage flops directly,
 # except the valid bit, pt_in[543], which meets the stage's reset gate (an
 # AND2) first and so keeps its port buffer: without one, sign-off's
-# electrical check failed on it (port_buffers, R20's final top). The request
-# header bits that nothing reads (bits 50, 51 and 56 to 79, whose agent,
-# status and reserved fields the switch replaces or ignores) keep no buffer
-# either: a buffer ahead of the switch's unread pin hid them from sign-off's
-# structure check, which then found none of the 104 unread inputs that its
-# configuration lists (R20's final top).
+# electrical check failed on it (port_buffers, R20's final top). Every other
+# input keeps its port buffer, the request header bits that the switch does
+# not read (bits 50, 51 and 56 to 79) too: at the top they meet the
+# switch's pins, and without buffers sign-off's electrical check failed on
+# all 104 (port_buffers, R22's final top).
 set direct_ports     {pt_out* {pt_in\[?\]} {pt_in\[??\]} {pt_in\[[0-4]??\]} {pt_in\[5[0-3]?\]}
-                      {pt_in\[54[0-2]\]}
-                      {ag?_req_hdr\[5[016789]\]} {ag?_req_hdr\[[67]?\]}}
+                      {pt_in\[54[0-2]\]}}
 set setup_margin     10
 
 # Chains stitched in serpentine bands of this height (um); no flop left out.
