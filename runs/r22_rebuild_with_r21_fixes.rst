@@ -194,3 +194,18 @@ chains); SLVT 3.6% of 157,304 cells; flat timing fails 4 of 8 items:
 The flat session now chooses its reference registers as the levels' SDC does (section 3), so
 the port paths no longer fail on a reference taken from the clock's source. The levels' mean
 arrivals at SS are 363.6 ps (top), 379.8 to 415.3 ps (banks) and 591.6 ps (switch).
+
+10 Notes for the next build
+===========================
+
+- The AXI read-data registers of section 8's slew miss stand with their data logic (``_10980_``,
+  ``_10961_``, ``_10902_``, ``_13493_``) at x = 331 to 336 um, y = 55 to 59 um, in the east strip
+  beside ``u_bank3``; the other read-data registers stand by the AXI ports (``axi_rdata[3]`` at
+  x = 205 um, y = 6 um). Their scan chain runs through them too (``axi_rdata[25]`` SI from
+  ``wire5609`` at x = 308 um).
+- In the top's IR analysis, the V6 via under the bank's heaviest node is a 3 by 2 array of
+  32 nm cuts (``via6_7_544_288_3_2_340_80``), and the bank's supply stripes are 0.288 um wide;
+  the node stands 1.43 um from that via along the stripe.
+- ``signoff help layout`` says that a bare ``drt::check_drc`` also reports false markers at its
+  tiles' edges, which sign-off leaves out; whether that accounts for the bank's 275 and the
+  switch's 4,470 router violations has not been checked.
