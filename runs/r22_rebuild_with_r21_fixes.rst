@@ -209,3 +209,15 @@ arrivals at SS are 363.6 ps (top), 379.8 to 415.3 ps (banks) and 591.6 ps (switc
 - ``signoff help layout`` says that a bare ``drt::check_drc`` also reports false markers at its
   tiles' edges, which sign-off leaves out; whether that accounts for the bank's 275 and the
   switch's 4,470 router violations has not been checked.
+
+11 The top to its global route with commit ``9317bb2``'s flow
+==============================================================
+
+``make dir_top-grt`` with the port buffers back on the unread header inputs and the AXI enable
+register's leaf aimed 40 ps early: all 104 of those inputs drive a port buffer in
+``5_1_grt.odb``. After the tree the hold repair left ``axi_clken_q`` at -8.1 ps; after the
+global route's repair it stood at -6.5 ps hold and +24.4 ps setup, and ``mend_hold`` put a
+BUFx2 (LVT) ahead of its data: hold +3.3 ps, setup +5.2 ps (an RVT BUFx2 would have left
+-0.5 ps of setup). The stage ends with 18,700 cells, setup +5.2 ps, hold +3.3 ps, on
+estimated wires. The top was not routed or signed off with this flow; its databases after
+the global route in the build folder are this run's, its routed and final ones R22's.
