@@ -286,6 +286,88 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Registers far from their leaf's driver take a buffer amid them. On R22's
+# top the tree left axi_rdata[23] and four more AXI read-data registers on
+# one leaf, driven by a BUFx16f that the net repair had put beside the first
+# at (237.5, 7.6) um, while the four stood 100 um east and 50 um north with
+# their data logic. Leaf nets are routed as signal nets, on M2 and M3 there
+# (97 and 53 um), and sign-off read 122 ps of clock slew at TT on the four
+# against 60 ps. No other leaf of R22's tree reached over 44 um from its
+# driver. Registers over leaf_reach from their driver now move to a buffer
+# amid them, fed through repeaters at most repeater_span apart along an L
+# whose corner avoids the partitions; those nets drive buffers only, so
+# they take the clock layers. The balancing rounds below then bring the
+# leaf to the others' arrival.
+set leaf_reach    50.0
+set repeater_span 75.0
+set leaf_count    0
+set leaf_buffer   [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reach_far_sinks {port} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach leaf [tree_leaves $port] {
+    lassign $leaf net sinks
+    if {[string match pt_stage1* [lindex $sinks 0]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $sinks} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $::leaf_reach * $dbu} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+    set name clkleaf_$::leaf_count
+    incr ::leaf_count
+    set head [buffer_loads $net $far $::leaf_buffer $name]
+    lassign [$head getLocation] bx by
+    set cx $bx
+    set cy $dy
+    if {[inside_block $bx $dy] && ![inside_block $dx $by]} {
+      set cx $dx
+      set cy $by
+    }
+    set first  [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set length [expr {$first + abs($bx - $cx) + abs($by - $cy)}]
+    set count  [expr {int(ceil($length / ($::repeater_span * $dbu))) - 1}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set along [expr {$length * $index / ($count + 1.0)}]
+      if {$along <= $first} {
+        set x [expr {$dx + ($cx - $dx) * $along / $first}]
+        set y [expr {$dy + ($cy - $dy) * $along / $first}]
+      } else {
+        set x [expr {$cx + ($bx - $cx) * ($along - $first) / ($length - $first)}]
+        set y [expr {$cy + ($by - $cy) * ($along - $first) / ($length - $first)}]
+      }
+      set head [buffer_loads $net [list [$head findITerm A]] $::clock_buffer ${name}_$index]
+      $head setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+    puts [format "leaf reach: %s, %d of %d registers over %.0f um from %s, %.1f um away; %d repeaters" \
+      [$net getName] [llength $far] [llength $sinks] $::leaf_reach [[$driver getInst] getName] \
+      [expr {double($length) / $dbu}] [expr {max($count, 0)}]]
+  }
+}
+reach_far_sinks $clock_port
+reach_far_sinks fabric_clk
+puts "leaf reach: $leaf_count leaves split"
+estimate_parasitics -placement
+
 proc leaf_offset {port sinks} {
   if {![dict exists $::leaf_offsets $port]} {
     return 0.0

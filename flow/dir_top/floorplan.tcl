@@ -340,3 +340,103 @@ foreach inst [$block getInsts] {
     [[ord::get_db_tech] findLayer $block_top_layer] \
     [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
 }
+
+# ----------------------------------------------------------------------------
+# M7 straps over the partitions' supply stripes
+# ----------------------------------------------------------------------------
+
+# Sign-off's IR analysis feeds each partition's current in at the middle of
+# each of its supply stripes on M6, and the M7 straps above are fed as ideal
+# sources. On R22's final top VDD dropped 20.2 mV (2.89%) at u_bank2: of
+# one stripe's 7.9 mA, 6.4 mA ran 1.43 um east along the 0.288 um stripe to
+# the nearest V6 array, whose six cuts took 5.9 mA, and 1.5 mA ran 9.4 um
+# west. Solved from those two paths, the stripe has about 1.3 ohm/um and the
+# array 1.4 ohm, so the stripe took some 12 mV and the array 8 mV. Each
+# partition's stripes share one middle, and the three middles (west banks,
+# switch, east banks) stand evenly apart, so the M7 pitch here is the
+# nearest one to the nominal that divides that distance, and each pair of
+# straps (VSS then VDD, as pdngen lays them) is centred on every middle:
+# each net's array then stands 0.32 um from the feed, and with cuts at
+# V6's own pitch (v6_cut_pitch, 21 cuts in place of 6) the estimate from
+# the same figures is about 0.77 ohm, 6.1 mV for 7.9 mA.
+proc supply_middles {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set middles {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+      set mterm [$master findMTerm $net]
+      if {$mterm eq "NULL"} {
+        error "[$inst getName] has no $net pin"
+      }
+      set found {}
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne $::block_top_layer} continue
+          set local [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+          if {[$inst getOrient] in {R0 MX}} {
+            set x [expr {[$box xMin] + $local}]
+          } else {
+            set x [expr {[$box xMax] - $local}]
+          }
+          lappend found [expr {round($x)}]
+        }
+      }
+      set found [lsort -integer -unique $found]
+      if {[llength $found] == 0} {
+        error "[$inst getName] has no $net shape on $::block_top_layer"
+      }
+      if {[lindex $found end] - [lindex $found 0] > 2} {
+        error "the $net stripes of [$inst getName] have no common middle: [lmap x $found {expr {$x / double($dbu)}}]"
+      }
+      dict lappend middles [$inst getName] [lindex $found 0]
+    }
+    lassign [dict get $middles [$inst getName]] vdd vss
+    if {abs($vdd - $vss) > 2} {
+      error "[$inst getName]: VDD stripes' middle [expr {$vdd / double($dbu)}] um, VSS [expr {$vss / double($dbu)}] um"
+    }
+  }
+  set xs {}
+  dict for {name pair} $middles {
+    lappend xs [lindex $pair 0]
+  }
+  set unique {}
+  foreach x [lsort -integer $xs] {
+    if {![llength $unique] || $x - [lindex $unique end] > 2} {
+      lappend unique $x
+    }
+  }
+  return $unique
+}
+
+set middles    [supply_middles]
+set m7_index   [lsearch -exact $straps M7]
+lassign [lrange $straps $m7_index [expr {$m7_index + 4}]] m7_layer m7_width m7_spacing m7_pitch
+set pitch_dbu  [expr {round($m7_pitch * $dbu)}]
+if {[llength $middles] > 1} {
+  set span      [expr {[lindex $middles 1] - [lindex $middles 0]}]
+  set pitch_dbu [expr {round(double($span) / ceil(double($span) / $pitch_dbu))}]
+  foreach x [lrange $middles 1 end] {
+    set steps [expr {double($x - [lindex $middles 0]) / $pitch_dbu}]
+    if {abs($steps - round($steps)) * $pitch_dbu > 8} {
+      error "supply stripe middles at [lmap x $middles {expr {$x / double($dbu)}}] um share no M7 pitch near $m7_pitch um"
+    }
+  }
+}
+set core_left  [[$block getCoreArea] xMin]
+set half_pair  [expr {round(($m7_width + $m7_spacing) * $dbu / 2)}]
+set offset_dbu [expr {([lindex $middles 0] - $half_pair - $core_left) % $pitch_dbu}]
+if {$offset_dbu < $m7_width * $dbu} {
+  incr offset_dbu $pitch_dbu
+}
+set straps [lreplace $straps [expr {$m7_index + 3}] [expr {$m7_index + 4}] \
+  [expr {$pitch_dbu / double($dbu)}] [expr {$offset_dbu / double($dbu)}]]
+set report [open $build/reports/outline.txt a]
+puts $report [format "supply middles  %s um; M7 pitch %.3f um, offset %.3f um" \
+  [join [lmap x $middles {format %.3f [expr {$x / double($dbu)}]}] " "] \
+  [expr {$pitch_dbu / double($dbu)}] [expr {$offset_dbu / double($dbu)}]]
+close $report

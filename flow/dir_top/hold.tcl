@@ -15,6 +15,14 @@
 # with 73 ps of setup, behind an input whose budget is 900 ps; with 20 ps to
 # spare the repair left it as it was.
 proc repair_top_hold {hold_margin} {
+  # The ECO calls this with no margin (flow/lib/eco.tcl). On R22's final top
+  # the ECO's hold repair ended at -0.0 ps on the flow's own extraction,
+  # which reads one SPEF for both corners, and sign-off then read -3.2 ps at
+  # FF on scan_in[21] into the switch's scan_in[5] pin. On the routed
+  # database the top repairs hold to eco_hold_margin (ps) where it names one.
+  if {$::input_db eq "5_route.odb" && [info exists ::eco_hold_margin]} {
+    set hold_margin $::eco_hold_margin
+  }
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 400 -max_buffer_percent 40

@@ -61,6 +61,13 @@ set straps {
   M7 0.544 0.096 10.8 2.000
 }
 set macro_supply_layers {M6 M7}
+# M7's pitch and offset here are nominal: the floorplan puts a pair of
+# straps over the middle of each partition's supply stripes, where sign-off's
+# IR analysis feeds their current in (flow/dir_top/floorplan.tcl). The V6
+# arrays between M6 and M7 take cuts at V6's own pitch (0.032 um cuts, 45 nm
+# apart in the kit's deck): 21 cuts under a 0.544 um strap across a 0.288 um
+# stripe, in place of 6.
+set v6_cut_pitch     {0.08 0.08}
 
 set tap_distance     25
 
@@ -108,6 +115,8 @@ set hold_margin      5
 # ----------------------------------------------------------------------------
 
 set signal_layers    M2-M7
+# Hold margin of the ECO's repair on the extracted wires (flow/dir_top/hold.tcl)
+set eco_hold_margin  5
 set clock_layers     M4-M7
 set block_top_layer  M6
 # On the routed partitions' views the top's detailed route stood near 1,349

@@ -17,9 +17,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
 # pdngen's default via arrays between M6 and M7 stand 34 nm apart, against
-# the 45 nm spacing of V6, so that pair gets a wider cut pitch.
+# the 45 nm spacing of V6, so that pair gets a wider cut pitch, the level's
+# own (v6_cut_pitch, x and y in um) where it names one.
 proc cut_pitch {below layer} {
   if {$below eq "M6" && $layer eq "M7"} {
+    if {[info exists ::v6_cut_pitch]} {
+      return [list -cut_pitch $::v6_cut_pitch]
+    }
     return {-cut_pitch {0.34 0.08}}
   }
   return {}

@@ -100,12 +100,13 @@ Closed:
 
 Open:
 - the top's rebuild with this landing's fixes, not yet built: the unread header inputs' port
-  buffers and the [[allow]] list (`flow/dir_top/setup.tcl`, `signoff/dir_top.toml`), and the
-  AXI enable register's leaf aimed 40 ps early (`flow/dir_top/cts.tcl`); still to be found:
-  the AXI read-data leaf's slew (four registers placed 100 um from the ports), the hold of
-  the scan inputs into the switch at FF (-3.2 ps), and how the top's IR can meet 1% when each
-  partition's current is fed in at its stripes' middles (more V6 cuts, straps over those
-  points)
+  buffers and the [[allow]] list (`flow/dir_top/setup.tcl`, `signoff/dir_top.toml`), the
+  AXI enable register's leaf aimed 40 ps early and a buffer with repeaters for registers over
+  50 um from their leaf's driver (the AXI read-data leaf's slew; `flow/dir_top/cts.tcl`), a
+  5 ps hold margin in the ECO's repair (the scan inputs into the switch, -3.2 ps at FF;
+  `flow/dir_top/hold.tcl`), and M7 straps centred on the partitions' supply-stripe middles
+  with 21-cut V6 arrays (the top's IR, 2.89%, which R22's figures put at about 0.9% with
+  these; `flow/dir_top/floorplan.tcl`)
 - the switch: setup (-84.4 ps) and slew (4 pins); its ECO's route after a stop on a pin without
   access ends at 4,470 router violations and loses the route stage's slack (R22)
 - flat timing: hold from the banks into the switch (-17.5 ps at FF), which the top's run on
