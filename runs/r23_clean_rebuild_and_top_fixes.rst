@@ -1,0 +1,75 @@
+=====================================================================
+R23 A clean rebuild of every level, the top's IR, clock leaf and hold
+=====================================================================
+
+The build folder was empty at the start of this run (a new machine), so every level was built
+again through make from commit ``3da0957``'s flow for the bank and the switch (``make -j2
+dir_bank-finish dir_switch-finish``, the bank at four threads and the switch at ten) and from
+commit ``6743ba6``'s for the top.
+
+1 The bank and the switch rebuilt
+=================================
+
+The bank's stages give R21's figures again: ECO before setup +45.0 ps, hold +6.2 ps, one cell
+resized, 93 nets routed again, two stops on DRT-1231 (344 and 485 nets within 2 and 4 um routed
+again), after +41.4 ps, +6.0 ps. ``signoff run signoff/dir_bank.toml -j 4 --record`` on its
+final database (20 minutes): ``SIGNOFF PASS dir_bank: 27 passed``; ``--record`` wrote
+``runs/signoff.csv`` with no line changed.
+
+The switch's global-route stage gives R22's figures again (-39.3 ps before the repair, -44.6 ps,
+TNS -1,240.5 ps and hold +7.8 ps after it, 59,924 cells), its detailed route ends at 0
+violations (85 minutes at ten threads, peak 33.2 GB, beside the bank's ECO, its sign-off run and a CI run), and its
+ECO stopped on DRT-1231 as in R22 and routed every signal net again.
+
+2 The top's IR: where the 20.2 mV of R22 came from
+==================================================
+
+Sign-off's ir check feeds a net over its block pins on their highest layer, here the top's M7
+straps, and feeds each partition's current in at the middle of each of its M6 supply stripes
+(``signoff help layout``). In R22's ``ir/VDD.current.csv`` the stripe of ``u_bank2`` at
+y = 46.055 um took 7.9 mA at x = 99.486 um: 6.43 mA east over 1.43 um to the V6 array at
+x = 100.92 um (5.91 mA through it), 1.49 mA west over about 9.4 um to the next VDD array. Both
+paths end at the same ideal M7, so
+
+- 6.43 mA x 1.43 um x r + 5.91 mA x R = 20.2 mV
+- 1.49 mA x 9.37 um x r + 1.49 mA x R = 20.2 mV
+
+give r = 1.30 ohm/um along the 0.288 um stripe and R = 1.40 ohm for the 3 by 2 array (8.2 ohm
+a cut in the platform's figures, 1.37 ohm for six). About 12 mV of the drop lay along the
+stripe and 8 mV in the array. The bank's stripes all share the middle x = 99.486 um, so the
+drop follows from where the M7 pairs stand against that point and from the cuts under them.
+
+The top's floorplan now puts a pair of M7 straps (VSS then VDD, 0.544 um wide, 0.096 um
+apart) centred on each partition's stripe middle: the three middles (west banks, switch, east
+banks) stand 70.278 um apart, and the M7 pitch becomes 70.278 / 7 = 10.040 um in place of
+10.8 um (``flow/dir_top/floorplan.tcl``, which stops the floorplan if the middles share no
+pitch near the nominal one). The V6 arrays between M6 and M7 take cuts at 0.08 um, 48 nm
+apart against the kit deck's 45 nm (``V6.S.1-2-3``): 21 cuts (``via6_7_544_288_3_7_80_80``)
+where there were 6, as a pdngen trial on the bank's floorplan showed. With R22's figures each
+net's array then stands 0.32 um from the feed: 0.42 ohm of stripe and 0.40 ohm of array
+against 12.6 ohm the other way, 0.77 ohm in all, about 6.1 mV (0.87%) for 7.9 mA. That is an
+estimate from R22's currents, not a run.
+
+3 The AXI read-data leaf
+========================
+
+On R22's tree the net ``net5712``, driven by ``wire5713`` (a BUFx16f that the tree builder's
+net repair put at (237.5, 7.6) um), fed ``axi_rdata[23]`` beside it and ``axi_rdata[21]``,
+``[22]``, ``[25]`` and ``[31]`` at x = 333 to 336 um, y = 56 to 60 um, 149.7 um from the
+driver; every other leaf of the top's 94 reached at most 44.4 um. Leaf nets are routed as
+signal nets, and this one ran 97 um on M2 and 53 um on M3 (R22's final database). The tree
+stage now moves each register over 50 um from its leaf's driver to a BUFx8 amid them, fed
+through BUFx16f repeaters at most 75 um apart along an L whose corner avoids the partitions
+(``flow/dir_top/cts.tcl``); those nets drive buffers only, so they take the clock layers, and
+the balancing rounds bring the leaf to the others' arrival. A trial of the same procedure on
+the bank's tree with a 12 um reach split six leaves and chained the repeaters in order from the
+driver.
+
+4 The top's hold at the ECO
+===========================
+
+R22's ECO ended its hold repair at -0.0 ps on the flow's own extraction, which reads one SPEF
+for both corners, and sign-off read -3.2 ps at FF on ``scan_in[21]`` into the switch's
+``scan_in[5]`` pin. The top's hold repair now keeps 5 ps on the routed database as well
+(``eco_hold_margin`` in ``flow/dir_top/setup.tcl``, read in ``flow/dir_top/hold.tcl``); the
+global-route stage already kept 5 ps.
