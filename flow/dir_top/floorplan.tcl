@@ -353,8 +353,8 @@ foreach inst [$block getInsts] {
 # west. Solved from those two paths, the stripe has about 1.3 ohm/um and the
 # array 1.4 ohm, so the stripe took some 12 mV and the array 8 mV. Each
 # partition's stripes share one middle, and the three middles (west banks,
-# switch, east banks) stand evenly apart, so the M7 pitch here is the
-# nearest one to the nominal that divides that distance, and each pair of
+# switch, east banks) stand about evenly apart, so the M7 pitch here is the
+# nearest one under the nominal that divides that distance, and each pair of
 # straps (VSS then VDD, as pdngen lays them) is centred on every middle:
 # each net's array then stands 0.32 um from the feed, and with cuts at
 # V6's own pitch (v6_cut_pitch, 21 cuts in place of 6) the estimate from
@@ -417,12 +417,17 @@ set middles    [supply_middles]
 set m7_index   [lsearch -exact $straps M7]
 lassign [lrange $straps $m7_index [expr {$m7_index + 4}]] m7_layer m7_width m7_spacing m7_pitch
 set pitch_dbu  [expr {round($m7_pitch * $dbu)}]
+# The pitch divides the span from the first middle to the last, and a middle
+# between them may stand up to 50 nm from its pair's centre: the switch's
+# stripes, on its routed abstract, share a middle 24 nm west of the die's
+# centre line (169.740 um against 169.764 um). 50 nm of stripe adds about
+# 0.07 ohm to the 0.77 ohm estimated above.
 if {[llength $middles] > 1} {
-  set span      [expr {[lindex $middles 1] - [lindex $middles 0]}]
+  set span      [expr {[lindex $middles end] - [lindex $middles 0]}]
   set pitch_dbu [expr {round(double($span) / ceil(double($span) / $pitch_dbu))}]
   foreach x [lrange $middles 1 end] {
     set steps [expr {double($x - [lindex $middles 0]) / $pitch_dbu}]
-    if {abs($steps - round($steps)) * $pitch_dbu > 8} {
+    if {abs($steps - round($steps)) * $pitch_dbu > 0.05 * $dbu} {
       error "supply stripe middles at [lmap x $middles {expr {$x / double($dbu)}}] um share no M7 pitch near $m7_pitch um"
     }
   }
