@@ -73,3 +73,38 @@ for both corners, and sign-off read -3.2 ps at FF on ``scan_in[21]`` into the sw
 ``scan_in[5]`` pin. The top's hold repair now keeps 5 ps on the routed database as well
 (``eco_hold_margin`` in ``flow/dir_top/setup.tcl``, read in ``flow/dir_top/hold.tcl``); the
 global-route stage already kept 5 ps.
+
+5 The switch's ECO and sign-off
+===============================
+
+The switch's ECO (flow unchanged since R22) read setup -170.3 ps and hold -0.9 ps on the route
+stage's extracted wires, where R22's read -124.2 ps and +0.2 ps from the same global-route
+database: the detailed route, at the same ten threads, did not repeat R22's exactly (R22's ran
+beside nothing else, this one beside the bank's ECO and sign-off and a CI run). The repair
+changed 217 cells (138 swapped in place with their wires), 372 nets were to be routed again,
+and the route stopped on DRT-1231 and routed every signal net again: 48,185, 12,759, 2,930 ...
+violations, 1,995 from the 30th iteration to the 64th (R22: 4,470), 93.7 minutes, peak
+35.1 GB. After: setup -90.1 ps, hold -0.9 ps on the flow's extraction.
+
+``signoff run signoff/dir_switch.toml -j 4 --record`` on that final database (about 70
+minutes beside the top's build): ``SIGNOFF OPEN dir_switch (not signed off): 24 passed; open:
+slack, electrical``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Result
+   * - slack
+     - setup -90.1 ps at SS (``u_agent_grant1.lock_q`` to ``ag1_gnt_data[253]``), 1,057 of
+       32,316 endpoints, 21.34 ns in all; TT +109.4 ps, FF +160.8 ps; hold met at every
+       corner and in both modes: +23.4 ps SS, +13.7 ps TT, +2.1 ps FF; shift setup +6.26 ns
+   * - electrical
+     - slew: 10 pins over 320 ps at SS, 7 at TT and FF, up to 591.1 ps (``_48284_/C2`` and
+       ``_44440_/B1``; R22: 4 pins, 341.4 ps)
+   * - ir, power
+     - VDD 0.579%, VSS 0.613%; 60.66 mW at TT on the workload
+   * - drc, lvs, routing, clocks
+     - pass; the router's 1,995 violations do not appear in sign-off's routing, DRC or LVS
+       checks

@@ -40,12 +40,13 @@ OCV and the uncertainties.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| core clock, loop at stage D | 900 MHz (1.111 ns) | bank +41.4 ps setup (SS), +6.0 ps hold (FF), sign-off on the routed bank | R16 |
+| core clock, loop at stage D | 900 MHz (1.111 ns) | bank +41.4 ps setup (SS), +6.0 ps hold (FF), sign-off on the routed bank; the same again from an empty build folder, SIGNOFF PASS | R16, R23 |
 | switch, placed | 1.111 ns | -3.9 ps WNS, -9.1 ps TNS (was -82.6 ps) | R08 |
 | switch, after its clock tree | 1.111 ns | +10.8 ps WNS, 0 TNS, hold +10.0 ps (estimated wires), with the clock gates' branches brought to one arrival (R19: -30.1 ps) | R20 |
 | switch, global route | 0 overflow, timing met | -44.6 ps WNS, TNS -1,139.0 ps, hold +7.8 ps after the repair; 60,005 cells, 0 overflow (R19: -56.1 ps, TNS -4,018 ps) | R20 |
 | switch, detailed route | 0 violations | 0, in 69 min at ten threads; extracted -124.2 ps setup, +0.2 ps hold before the ECO | R20 |
 | switch, ECO and final database | timing met, 0 violations | the ECO, on the level's layers, stopped on a pin without access and routed every net again: 4,470 router violations (sign-off's routing, DRC and LVS pass); sign-off in one run: SIGNOFF OPEN, 24 groups pass, setup -84.4 ps (837 endpoints), hold -0.15 ps, 4 pins over the slew limit (up to 341.4 ps); clocks (port-register skew 43.2 ps), IR (0.61%), power 60.70 mW, DRC (62 of 308 windows) pass (R20: -75.2 ps, 8 pins) | R22 |
+| switch, ECO and final database (R23 rebuild) | timing met, 0 violations | route stage's extracted wires -170.3 ps (R22: -124.2 ps from the same global route); the ECO stopped on a pin without access and routed every net again: 1,995 router violations (sign-off's routing, DRC and LVS pass); sign-off: SIGNOFF OPEN, 24 groups pass, setup -90.1 ps (1,057 endpoints), hold met (+2.1 ps at FF), 10 pins over the slew limit (up to 591.1 ps); IR 0.61%, power 60.66 mW (R22: -84.4 ps, 4 pins, 341.4 ps) | R23 |
 | top, after its tree (trial) | 1.111 ns | +4.6 ps WNS, 0 TNS, hold +4.9 ps (first pass-through stage on its own clock branch; R11 switch views); -9.8 ps, hold -5.5 ps on the switch's global-route views | R16 |
 | top, global and detailed route (trial) | 0 overflow, 0 violations | +11.4 ps, hold -2.2 ps at the global-route stage; 0 violations in 40 min; extracted -3.9 ps, hold -3.9 ps, 42 slew misses (264 in R16) before the ECO (switch's R17 global-route views) | R17 |
 | top, on the routed partitions' views | 0 overflow, 0 violations | tree: 2,742 hold buffers, -14.9 ps, hold -12.4 ps; global route 0 overflow, +10.6 ps, hold -10.6 ps, 18,120 cells; detailed route 0 violations after seven iterations (R19: 1,353); after the ECO (0 violations) extracted setup -207.1 ps, hold -13.1 ps | R20 |
