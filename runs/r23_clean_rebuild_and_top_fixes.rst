@@ -108,3 +108,42 @@ slack, electrical``.
    * - drc, lvs, routing, clocks
      - pass; the router's 1,995 violations do not appear in sign-off's routing, DRC or LVS
        checks
+
+6 The top rebuilt through make
+==============================
+
+``make dir_top-finish`` (flow of commit ``2e22329``, eight threads) wrote both partitions' views
+again and built the top from its floorplan. Its first floorplan stopped at the new check of
+section 2: the switch's supply stripes, on its routed abstract, share a middle at
+169.740 um, 24 nm west of the die's centre line, so the three middles are not exactly evenly
+apart. The pitch now divides the span from the first middle to the last and a middle between
+may stand 50 nm from its pair's centre (commit ``2e22329``). The floorplan then put the M7
+pairs on 99.486, 169.740 (0.026 um off) and 240.042 um at a 10.040 um pitch (VDD straps
+centred at 99.806, 170.086 and 240.366 um, VSS at 99.166, 169.446 and 239.726 um), with
+2,217 VDD and 2,243 VSS V6 arrays, all ``via6_7_544_288_3_7_80_80`` (21 cuts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - tree
+     - four leaves split by the leaf reach: ``clknet_3_2_0_core_clk`` (one register 142.7 um
+       from its driver, one repeater), two axi_clk leaves (52.9 and 56.9 um) and ``net5720``
+       (four registers, 71.6 um, driven by ``wire5721``); balancing: core_clk leaves from
+       187.2 to 513.1 ps in the first round, 808 delay buffers in all, top registers at
+       536.8 ps and partition registers at 541.2 ps (before balancing 264.6 and 459.6 ps);
+       19,202 cells, setup -24.4 ps, hold -0.2 ps (placement estimates)
+   * - global route
+     - 0 overflow (15.85% used), setup +10.6 ps, hold -2.2 ps after ``mend_hold`` put an RVT
+       BUFx2 ahead of ``axi_clken_q`` (the repair report's hold line, -22.2 ps, is taken
+       before the last hold round); 19,241 cells
+   * - detailed route
+     - 8,403, 1,192, 803, 14, 4, 2, 2, 0 violations, 25.6 minutes, peak 16.1 GB
+   * - ECO
+     - before: setup -20.6 ps, hold -1.5 ps; 9 slew buffers, 71 hold buffers (5 ps margin),
+       82 cells new or resized, 1,717 nets routed again, 0 violations, no stop; after: setup
+       -6.1 ps, hold +1.1 ps
+   * - finish
+     - 19,321 cells, 3.1% SLVT, GDS written
