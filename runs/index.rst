@@ -402,6 +402,33 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 0 (route)
      - 18,120 cells, 72.7%, SLVT 3.4%
+   * - R23
+     - dir_bank
+     - rebuilt from an empty build folder, to GDS and sign-off
+     - +41.4 extracted
+     - 0
+     - +6.0 extracted
+     - 0
+     - 0 (sign-off)
+     - SIGNOFF PASS, as R21
+   * - R23
+     - dir_switch
+     - rebuilt from an empty build folder, to GDS and sign-off
+     - -170.3 before the ECO, -90.1 after (sign-off)
+     - -21,340 (sign-off)
+     - +2.1 (sign-off, FF)
+     - 0
+     - 1,995 (ECO's router); sign-off DRC passes
+     - SIGNOFF OPEN; 10 slew pins
+   * - R23
+     - dir_top
+     - M7 pairs on the supply-stripe middles, leaf reach, ECO hold margin; to GDS and sign-off
+     - +6.6 (sign-off)
+     - 0
+     - -0.74 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 19,321 cells, 72.8%; IR 0.86%
 
 2 Records
 =========
@@ -454,3 +481,5 @@ The records below give the cause and the fix of each run that decided something.
      - `The top's first full sign-off run, and the ECO's route <r21_top_signoff_and_eco_route.rst>`__
    * - R22
      - `The top's grid beside the blocks, the routed masters, the switch's ECO <r22_rebuild_with_r21_fixes.rst>`__
+   * - R23
+     - `A clean rebuild of every level, the top's IR, clock leaf and hold <r23_clean_rebuild_and_top_fixes.rst>`__

@@ -147,3 +147,77 @@ centred at 99.806, 170.086 and 240.366 um, VSS at 99.166, 169.446 and 239.726 um
        -6.1 ps, hold +1.1 ps
    * - finish
      - 19,321 cells, 3.1% SLVT, GDS written
+
+7 The top's sign-off
+====================
+
+``signoff run signoff/dir_top.toml -j 8 --record`` on the top of section 6 (50 minutes):
+``SIGNOFF FAIL dir_top (not signed off): 23 passed; failed: structure, ir, clocks,
+electrical; open: slack, levels``. The four failed groups failed only on their pending rows
+(``nothing fails under the pending row ...: remove the row``), which are removed.
+With the rows out, ``signoff run signoff/dir_top.toml --only structure,electrical,slack`` on
+the same database passed structure and electrical and left slack open on its row (clocks and
+ir were not run again).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Result
+   * - slack
+     - setup met in both modes at every corner: func +6.6 ps SS, +54.1 ps TT, +80.0 ps FF
+       (``axi_clken`` to ``axi_clken_q``); hold func +9.1 ps SS, +6.7 ps TT, +1.0 ps FF;
+       shift +6.6 ps SS, +4.2 ps TT and -0.74 ps FF on the same path (1 of 8,858 endpoints)
+   * - ir
+     - VDD 0.861% (6.03 mV) at ``u_bank3`` (240.042, 46.055) um, VSS 0.558% at
+       ``pt_repeater_south_196965710201``; section 2's estimate from R22's currents was 0.87%
+   * - clocks, electrical, structure
+     - pass: no port-skew or clock-slew miss, every port buffered, the structure lists match
+   * - drc, lvs, routing, macros, grid
+     - pass (DRC on 198 of 986 windows)
+   * - levels
+     - the switch's report says OPEN (section 5); the bank's PASS
+   * - power
+     - 365.8 mW at TT on the workload, 348.8 mW of it the partitions' own runs
+
+``make check-ir``: top 0.861% (within 1%), bank 1.430%, switch 0.613% (within 2%), rail
+2.291% (within 3%): PASS.
+
+8 The project's checks on R23's finals
+======================================
+
+``make -k check-four-state check-scan check-flat-timing check-slvt``: four-state simulation
+passes; scan shift passes at every level; SLVT 3.6% of 157,911 cells (bank 4.8%, switch 2.2%,
+top 3.1%); flat timing fails 4 of 8 items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - -90.14 ps, TNS -20,130 ps, at ``u_switch/ag1_gnt_data[253]`` (the switch's own miss)
+     - +7.40 ps
+   * - func, FF
+     - +69.54 ps
+     - -13.14 ps, TNS -1,571 ps, at ``u_switch/u_bank_response2.in_data_q[44]`` (from a bank)
+   * - shift, SS
+     - +1,106.72 ps
+     - -51.14 ps, TNS -65.6 ps, at ``axi_clken_q``
+   * - shift, FF
+     - +1,109.16 ps
+     - -26.06 ps, TNS -390.1 ps, at ``axi_clken_q``
+
+9 Notes for the next build
+==========================
+
+- The switch's detailed route did not repeat R22's at the same thread count; whether the load
+  beside it or the router itself decides that has not been looked at.
+- The top's tree balancing took 808 delay buffers and put every register near 540 ps at SS;
+  which leaf set the first round's 513.1 ps target (the leaf split with a repeater or another)
+  has not been looked at.
+- In the flat session ``axi_clken_q`` misses shift hold by 51.1 ps at SS, where the top's own
+  run reads +6.6 ps; that gap has not been looked at.

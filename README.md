@@ -10,21 +10,21 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 ![dir_top placed, with the four banks and the switch](runs/dir_top_place_centred.png)
 
-The design is **not signed off**. R22 rebuilt the switch and the top through make with the
-fixes of R21 and ran sign-off in full on both. The bank passes every check (SIGNOFF PASS on
-its current GDS, R21), though its ECO's route ends at 275 router violations that sign-off's
-checks do not report. The switch's first sign-off run in one piece is SIGNOFF OPEN: 24 groups
-pass, setup misses by 84.4 ps and 4 pins by slew. The top now meets setup in both modes at
-SS, TT and FF, and passes routing, macros, LVS and DRC; it fails on hold at FF (-3.2 ps, a
-scan input into the switch), clock slew (122 ps on one AXI leaf) and port skew (axi_clken_q,
-60.3 ps against 55.6 ps), port buffers and the [[allow]] list on 104 unread header inputs, and
-IR (2.89% VDD, where the analysis feeds each partition's current in at the middle of each of
-its supply stripes); see the table and `signoff/pending`. The RTL is frozen, and the outline
-is set (section 8.1 of the specification).
+The design is **not signed off**. R23 rebuilt every level from an empty build folder and ran
+sign-off in full on each. The bank passes every check (SIGNOFF PASS), though its ECO's route
+ends at 275 router violations that sign-off's checks do not report. The switch is SIGNOFF
+OPEN: 24 groups pass, setup misses by 90.1 ps and 10 pins by slew. The top meets setup in
+both modes at SS, TT and FF, hold in the functional mode at every corner, and passes
+routing, macros, LVS, DRC, clocks (port skew and clock slew), electrical, structure and IR
+(0.86% VDD, within its 1%); it misses hold by 0.74 ps at FF in the shift mode at the AXI
+enable register, and its levels check is open on the switch. Its full run ended SIGNOFF FAIL
+only on four pending rows that no longer had a miss under them, which are removed; see the
+table and `signoff/pending`. The RTL is frozen, and the outline is set (section 8.1 of the
+specification).
 
 ## Targets and results
 
-The figures come from the runs named in the last column, listed in `runs/index.rst`. R22's switch and top figures come from the flow of commit `6cfab84` (the switch's stages up to its ECO unchanged since `a225eeb`), with the checks' scripts of that commit. The bank's
+The figures come from the runs named in the last column, listed in `runs/index.rst`. R23's figures come from the flow of commit `3da0957` for the bank and the switch and `2e22329` for the top, with the checks' scripts of commit `2e22329`. R22's switch and top figures come from the flow of commit `6cfab84` (the switch's stages up to its ECO unchanged since `a225eeb`), with the checks' scripts of that commit. The bank's
 come from the flow of commit `9f293f7` (its stages up to the global route unchanged since
 `bb616fc`; its ECO stage, run again with the script of commit `af8bf08`, wrote the same
 database; that stage, run again on the scripts of commits `0dee339` and `e29e048`, wrote it
@@ -54,6 +54,9 @@ OCV and the uncertainties.
 | top, trial with R21's flow on R20's views | 0 violations, timing met | global route +10.6 ps, hold -5.6 ps; detailed route 0 violations; after the ECO setup +21.7 ps (R20: -207.1 ps), hold -3.7 ps at axi_clken_q (outside make) | R21 |
 | top, rebuilt on R22's views | 0 overflow, 0 violations, timing met | global route 0 overflow, -0.4 ps, hold +5.0 ps; detailed route 0 violations (18 iterations, 26 min); ECO setup +4.5 ps, hold -0.0 ps, 0 violations; every block at its place in the GDS | R22 |
 | top, sign-off (R22) | SIGNOFF PASS | FAIL: 20 groups pass, routing, macros, LVS and DRC (198 of 986 windows) among them; setup met at SS, TT and FF in both modes (+13.3 ps at SS), hold -3.2 ps at FF (a scan input into the switch); clocks: port skew 60.3 ps at axi_clken_q, clock slew 122 ps on one AXI leaf; port buffers and the [[allow]] list on 104 unread header inputs; IR 2.89% VDD, 2.70% VSS where the analysis feeds each partition's current in at its stripes' middles; levels open on the switch; power 365.5 mW (TT) | R22 |
+| top, rebuilt (R23) | 0 overflow, 0 violations, timing met | M7 pairs on the partitions' supply-stripe middles, 21-cut V6 arrays; tree: four far leaves split, 808 delay buffers; global route 0 overflow, +10.6 ps, hold -2.2 ps; detailed route 0 violations (25.6 min); ECO -6.1 ps setup, hold +1.1 ps, 0 violations | R23 |
+| top, sign-off (R23) | SIGNOFF PASS | FAIL on four pending rows with nothing left under them (removed); otherwise OPEN: 23 groups pass, among them clocks, electrical, structure, routing, macros, LVS, DRC (198 of 986 windows) and IR (0.86% VDD, 0.56% VSS); setup met at SS, TT and FF in both modes (+6.6 ps at SS), hold met in func (+1.0 ps at FF), -0.74 ps at FF in shift at axi_clken_q; levels open on the switch; power 365.8 mW (TT) | R23 |
+| flat timing (R23's finals) | met | func: setup -90.1 ps at SS (inside the switch), hold -13.1 ps at FF (banks into the switch); shift: hold -51.1 ps at SS, -26.1 ps at FF (axi_clken_q) | R23 |
 | flat timing (R22's finals) | met | func: setup -80.9 ps at SS (inside the switch), hold -17.5 ps at FF (banks into the switch); shift: hold -32.4 ps at SS (axi_clken_q), -25.7 ps at FF (in the switch); port budgets now count from the register nearest the mean arrival of all levels' registers; level means at SS: top 363.6 ps, banks 379.8 to 415.3 ps, switch 591.6 ps | R22 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s, 0 arbitration conflicts | bench, workload run |
 | latency port to port, uncontended lock | within 11 cycles | 9 edges (bench checks it) | bench |
@@ -61,10 +64,10 @@ OCV and the uncertainties.
 | switch utilization at start | 50% | 30.4% (row made 103.2 um tall, section 8.4 of the specification) | R08 |
 | channels between partitions | at most 12 um | 11.47 and 11.73 um | R06 |
 | outline | 1.2:1 | 339.528 x 282.940 um, 1.200, set at RTL freeze | R06 |
-| SLVT share | at most 35% | bank 4.8%, switch 2.2%, top 3.2%, 3.6% of the block's 157,304 cells (final netlists) | R22 |
+| SLVT share | at most 35% | bank 4.8%, switch 2.2%, top 3.1%, 3.6% of the block's 157,911 cells (final netlists) | R23 |
 | global route overflow | 0 | bank 0; switch 0; top 0 after its tree (trials, was 827 after fifty rounds in R15) | R16, R17 |
-| DRC, LVS | clean | bank clean (258 rules, no marker judged; sign-off leaves out 14 rules that stock blocks break too); switch: DRC (62 of 308 windows) and LVS pass; top: DRC (198 of 986 windows) and LVS pass on the merged GDS | R16, R22 |
-| static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS; switch 0.58% VDD, 0.61% VSS; top 2.89% VDD, 2.70% VSS at the partitions' supply pins (north strip's 6.88% of R21 gone); rail 4.32% | R16, R22 |
+| DRC, LVS | clean | bank clean (258 rules, no marker judged; sign-off leaves out 14 rules that stock blocks break too); switch: DRC (62 of 308 windows) and LVS pass; top: DRC (198 of 986 windows) and LVS pass on the merged GDS | R16, R22, R23 |
+| static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43% VDD, 1.29% VSS; switch 0.58% VDD, 0.61% VSS; top 0.86% VDD, 0.56% VSS (R22: 2.89%, 2.70%); rail 2.29% | R16, R23 |
 | gate-level bench | every run | bank 22 of 22 (synthesized and final netlists); bank scan shift passes on its final netlist | R16 |
 | mutants caught | 85% and 70% | top 29/30, bank 29/30, switch 30/30; control 20, 20, 20 of 20 | R07, CI |
 | coverage | 90% lines and branches | top 100% and 100%; passes at every level in CI | CI |
@@ -97,22 +100,21 @@ Closed:
 - the top and the switch built through make to GDS and signed off in full, each in one run
   (R22): the top's routing, macros, LVS and DRC pass with every block in place and the core
   grid off the partitions, and setup is met at every corner
+- the top's IR (0.86% VDD with the M7 pairs on the partitions' supply-stripe middles), its
+  clocks (port skew and clock slew), port buffers and structure lists, signed off in R23's run
 - coverage in CI
 
 Open:
-- the top's rebuild with this landing's fixes, not yet built: the unread header inputs' port
-  buffers and the [[allow]] list (`flow/dir_top/setup.tcl`, `signoff/dir_top.toml`), the
-  AXI enable register's leaf aimed 40 ps early and a buffer with repeaters for registers over
-  50 um from their leaf's driver (the AXI read-data leaf's slew; `flow/dir_top/cts.tcl`), a
-  5 ps hold margin in the ECO's repair (the scan inputs into the switch, -3.2 ps at FF;
-  `flow/dir_top/hold.tcl`), and M7 straps centred on the partitions' supply-stripe middles
-  with 21-cut V6 arrays (the top's IR, 2.89%, which R22's figures put at about 0.9% with
-  these; `flow/dir_top/floorplan.tcl`)
-- the switch: setup (-84.4 ps) and slew (4 pins); its ECO's route after a stop on a pin without
-  access ends at 4,470 router violations and loses the route stage's slack (R22)
-- flat timing: hold from the banks into the switch (-17.5 ps at FF), which the top's run on
-  the switch's views does not show, and the 228 ps between the switch's registers' mean
-  arrival and the top's at SS (R22)
+- the top: hold -0.74 ps at FF in the shift mode at the AXI enable register (`axi_clken_q`,
+  which stands in a window of a few ps between hold at FF and setup at SS); the tree's
+  balancing now puts the top's registers at 536.8 ps and the partitions' at 541.2 ps (SS,
+  estimates), with 808 delay buffers, which R23 did not look into
+- the switch: setup (-90.1 ps) and slew (10 pins, up to 591.1 ps); its ECO's route after a stop on
+  a pin without access ends at 1,995 router violations (R22: 4,470), and its detailed route did
+  not repeat R22's exactly at the same thread count (extracted -170.3 ps against -124.2 ps, R23)
+- flat timing: hold from the banks into the switch (-13.1 ps at FF), which the top's run on
+  the switch's views does not show, and the AXI enable register's shift-mode hold (-51.1 ps at
+  SS in the flat session against +6.6 ps in the top's own run, R23)
 - the bank's ECO route, which ends at 275 router violations that sign-off does not report;
   two of them looked up in its GDS show no second net's metal (R22), the rest not looked at
 - the ECO revision and the hand-off views
