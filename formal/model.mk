@@ -140,3 +140,18 @@ model-faults: $(addprefix $(MODEL_DIR)/,$(addsuffix .stamp,$(MODEL_FAULTS)))
 	    exit 1; \
 	  fi; \
 	  grep -E 'states, .* rules fired' $(MODEL_DIR)/$(run).log | sed 's/^[[:space:]]*/  /';)
+
+# ----------------------------------------------------------------------------
+# Proofs that the two surviving mutants change no port
+# ----------------------------------------------------------------------------
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	mkdir -p $(MODEL_DIR)/data_valid
+	WORK_DIR=$(MODEL_DIR)/data_valid yosys -c formal/data_valid_equiv.tcl > $(MODEL_DIR)/data_valid/run.log 2>&1 \
+	  || { tail -20 $(MODEL_DIR)/data_valid/run.log; exit 1; }
+	grep -q "Equivalence successfully proven" $(MODEL_DIR)/data_valid/run.log
+	sby -f -d $(MODEL_DIR)/handoff_credit formal/handoff_credit.sby > $(MODEL_DIR)/handoff_credit.log 2>&1 \
+	  || { tail -20 $(MODEL_DIR)/handoff_credit.log; exit 1; }
+	grep -q "DONE (PASS" $(MODEL_DIR)/handoff_credit.log
