@@ -693,6 +693,28 @@ Where this document says that an order is free, a testbench's own checks must ac
 reference model still follows the cycle rules of section 6. An agent matches each response to its
 request by tag and line address.
 
+5.4 Self-deadlock rule
+----------------------
+
+In the ECO revision row 2 refuses a lock from the agent that holds the line. It applies when the
+line is HELD and the requester is its holder at the lock's decision, which sees every earlier
+decision (section 5.1), including a grant to the requester decided in the previous cycle. A
+WB_PENDING line has no holder, so a lock of it by its last holder joins its chain by row 3 or 4 in
+both revisions. A lock from an agent that waits on the line but does not hold it joins the chain
+again.
+
+Row 2 is checked before rows 3 to 5, so the holder's lock gets SELF_DEADLOCK even when the bank has
+no free waiter entry. The response is a NACK with the lock's agent, tag and line address, with the
+timing of the other nacks (section 6). The directory, the chain and the waiter entries are left
+unchanged, and the holder keeps the line. The lock counts once in REQUESTS and once in NACKS
+(section 8.4).
+
+An agent that sends a lock of a line it holds and then the line's release gets the nack after it
+has sent the release, because the lock is decided first (section 5.3). The nack ends that lock, and
+no grant follows for it. An agent with a lock of a line waiting that sends a second lock of the
+line gets NACK SELF_DEADLOCK for the second one if the first has been granted at the bank when the
+second is decided, even though the grant may not yet have reached the agent.
+
 6 Timing
 ========
 
@@ -1102,7 +1124,8 @@ for that grant before releasing waits forever, which the agent must avoid. In th
 lock gets NACK SELF_DEADLOCK, and the chain and the waiter entries are unchanged. The rule applies
 only to a HELD line, so a lock of a WB_PENDING line by its last holder joins the chain in both
 revisions. A lock from an agent that already waits on the line joins the chain again in both
-revisions.
+revisions, unless in the ECO revision its earlier lock has been granted when the later one is
+decided (section 5.4).
 
 11.11 A release with late data
 ------------------------------

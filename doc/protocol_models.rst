@@ -584,7 +584,7 @@ The bench cases of these counterexamples are listed below.
      - writeback, done_queue_full
    * - self-deadlock nack after the release
      - M4
-     - ECO revision only
+     - self_deadlock, nack_after_release (ECO revision)
    * - release sent while its own lock waits
      - M3
      - errors, early_release
@@ -593,8 +593,8 @@ done_queue_full lets four lines await their done with a lock queued on each, and
 response queue with eight more write-backs, so that the dones arrive while Q issues nothing and
 wait in the done queue. early_release sends agent 1's release one cycle after its lock of a free
 line, and again while its lock waits behind agent 0, and checks that the release's data is written
-back. The self-deadlock nack exists only in the ECO revision, so its case belongs to the ECO
-revision's testbench, which the patch in eco/ adds.
+back. The self-deadlock nack exists only in the ECO revision, so its case, nack_after_release, is in the
+ECO revision's testbench, which eco/dir_tb.patch adds and make eco-bench runs.
 
 7.3 Rules left open
 -------------------

@@ -388,6 +388,10 @@ module dir_ref_model
   logic [31:0]            count_nacks             [NUM_BANKS];
   logic [31:0]            count_writebacks        [NUM_BANKS];
 
+  // revision, base unless +revision=eco
+  string                  revision;
+  logic                   self_deadlock_rule;
+
   // ----------------------------------------------------------------------------
   // Top state
   // ----------------------------------------------------------------------------
@@ -981,7 +985,12 @@ module dir_ref_model
 
     // lock
     end else if (request.opcode == OP_LOCK) begin
-      if (hit_way >= 0 && count == 0 && free_waiters[b] >= 2) begin
+      if (self_deadlock_rule && hit_way >= 0 && line_state[b][set][hit_way] == LINE_HELD &&
+          line_holder[b][set][hit_way] == request.agent) begin
+        decision.has_response = 1'b1;
+        decision.response     = response_of(OP_NACK, ST_SELF_DEADLOCK, request.agent, request.tag,
+                                            request);
+      end else if (hit_way >= 0 && count == 0 && free_waiters[b] >= 2) begin
         waiter.agent = request.agent;
         waiter.tag   = request.tag;
         line_waiters[b][set][hit_way].push_back(waiter);
@@ -1428,6 +1437,13 @@ module dir_ref_model
   endtask
 
   initial begin
+    revision = "base";
+    void'($value$plusargs("revision=%s", revision));
+    if (revision != "base" && revision != "eco") begin
+      $error("unknown revision %s", revision);
+    end
+    self_deadlock_rule = revision == "eco";
+
     core_meta_n  = 1'b0;
     core_sync_n  = 1'b0;
     core_hold_n  = 1'b0;
