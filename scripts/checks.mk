@@ -88,6 +88,8 @@ check-flat-timing-selftest:
 	$(call expect_pass,flat_tap_cell,scripts/flat_timing --build $(CHECKS_CASES)/flat_timing \
 	  --constraints $(CHECKS_CASES)/flat_timing --netlist dir_top=$(CHECKS_CASES)/flat_timing/dir_top_tap.v \
 	  --out $(CHECKS_SELF)/flat_tap_cell)
+	$(call expect_fail,flat_unresolved,scripts/flat_timing --build $(CHECKS_CASES)/flat_timing \
+	  --constraints $(CHECKS_CASES)/flat_timing/unresolved --out $(CHECKS_SELF)/flat_unresolved,reaches no register)
 	$(call expect_fail,flat_unknown_cell,scripts/flat_timing --build $(CHECKS_CASES)/flat_timing \
 	  --constraints $(CHECKS_CASES)/flat_timing --netlist dir_top=$(CHECKS_CASES)/flat_timing/dir_top_unknown_cell.v \
 	  --out $(CHECKS_SELF)/flat_unknown_cell,u_unknown \(NOSUCHCELL_ASAP7_75t_L\) has no netlist)

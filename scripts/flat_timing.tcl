@@ -5,13 +5,46 @@
 source flow/lib/platform.tcl
 set top $::env(FLAT_TOP)
 
-# ----------------------------------------------------------------------------
-# Libraries and netlists
-# ----------------------------------------------------------------------------
-
 foreach file [concat $liberty($::env(FLAT_CORNER)) $macro_liberty] {
   read_liberty $file
 }
+
+# ----------------------------------------------------------------------------
+# The top's own constraints
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), and the top's sign-off takes that mean over the top's
+# own registers, the partitions being macros. Read flat, the SDC took it over
+# every level's registers and the register files' clock pins as well, and
+# counted axi_clken's budget from u_bank0's u_handoff0 register file, 58 ps
+# earlier than the top's own run did at the slow corner in shift mode (R23).
+# The SDC is therefore read first on the top's netlist alone, the partitions
+# as empty boxes, and written out with its reference pins resolved; the flat
+# session reads that. Without the flag at_mean_arrival takes the clocks as
+# ideal and counts the budgets from the clock's source (197 ps before the AXI
+# registers at SS on R20's finals).
+if {$::env(FLAT_STEP) eq "top"} {
+  read_verilog [lindex $::env(FLAT_NETLISTS) 0]
+  link_design $top
+  read_spef [dict get $::env(FLAT_SPEFS) $top]
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      lassign [split $key ,] clock pin
+      puts "flat reference $clock $pin [get_property [get_pins $pin] arrival_max_rise]"
+    }
+  }
+  write_sdc -no_timestamp $::env(FLAT_RESOLVED)
+  puts "flat resolved $::env(FLAT_RESOLVED)"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
 
 foreach file $::env(FLAT_NETLISTS) {
   read_verilog $file
@@ -68,19 +101,8 @@ puts "flat unannotated [llength $loaded] loaded, $unloaded without loads [lrange
 # Constraints and slack
 # ----------------------------------------------------------------------------
 
-# The SDC counts port budgets from the register nearest the mean clock
-# arrival (at_mean_arrival), which it measures only on a built tree; without
-# this flag every clock was still ideal there, no register was chosen, and the
-# budgets counted from the clock's source (197 ps before the AXI registers at
-# SS on R20's finals). In a flat session the mean takes in every level's
-# registers.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $::env(FLAT_RESOLVED)
 set_propagated_clock [all_clocks]
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $key ,] clock pin
-  puts "flat reference $clock $pin [get_property [get_pins $pin] arrival_max_rise]"
-}
 
 proc worst_endpoint {delay} {
   set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
