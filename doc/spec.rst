@@ -735,6 +735,101 @@ switch at its end, requests in the outer quarter of each port's half and grants 
 quarter. The channels carry no agent wire, and each die pin stands level with its switch pin, on
 the same layer. The switch's starting utilization is reported against its 50% target.
 
+Two agents and two banks stand on each side of the die's vertical centre line, and every agent
+reaches every bank, so part of the crossbar's traffic must cross the switch row's centre line
+however its units are placed. The fewest wires cross when each bus crosses once: each agent's
+request bus toward the two far banks, and each bank's response bus toward the two far agents, with
+the write-back output west of the pass-through band. The table below counts them from the RTL's
+widths (section 2.2 and rtl/dir_pkg.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 12 20
+
+   * - Bus across the centre line
+     - Wires a copy
+     - Copies
+     - Wires
+   * - agent request: two bank requests, release, opcode, tag, address, data, two grants back
+     - 315
+     - 4
+     - 1,260
+   * - bank response: two targets, line valid, fields, data, two selects back
+     - 321
+     - 4
+     - 1,284
+   * - write-back target and select of the two east banks
+     - 2
+     - 2
+     - 4
+   * - write-back done flags and address to the east banks
+     - 44
+     - 1
+     - 44
+   * - link status, state reset, scan enable, conflict flags
+     - about 12
+     - 1
+     - 12
+   * - total
+     -
+     -
+     - 2,604
+
+Moving a multiplexer does not change this count. A bank's request multiplexer split into a near and
+a far half sends one bus across for each far pair of agents instead of one for each far agent, and
+with two agents and two banks on each side both counts are equal. The same holds for each agent's
+grant multiplexer. Where the grant multiplexers stand does change the lines a quarter of the row in
+from each end. Beside the bank response units, each quarter line carries the two near agents'
+grant and request buses (2 x 341 + 2 x 315 = 1,312 wires). At the agents' ends, it carries all four
+banks' response buses and the two near requests (4 x 321 + 2 x 315 = 1,914).
+
+The next table gives the horizontal tracks across the centre line. The global router keeps a
+quarter of each layer in reserve (flow/lib/layers.tcl), and M2 also carries the cells' own pins and
+short nets, so the crossing is compared with the usable tracks of all three layers and with those
+of M4 and M6 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 19 19
+
+   * - Row
+     - M2
+     - M4
+     - M6
+     - Usable
+     - Crossing share, all
+     - Crossing share, M4 and M6
+   * - 62.9 um (50.5%)
+     - 1,747
+     - 1,310
+     - 983
+     - 3,030
+     - 86%
+     - 151%
+   * - 103.2 um (30.4%)
+     - 2,865
+     - 2,149
+     - 1,612
+     - 4,970
+     - 52%
+     - 92%
+
+The 103.2 um row routes with the crossing at 92% of its usable M4 and M6 tracks, and the router
+still takes crossbar nets far round their span (run R23). A row at 50% would have to give the
+crossing 86% of every usable horizontal track at the centre line, M2 included, in the same place
+as the bank request and response units' own nets. The top's two channels hold 437 M4 and M6 tracks
+each (328 usable), so carrying 656 crossing wires through them would still leave 1,948 in the row,
+64% of its usable tracks. The agent pins do not fit either: at 62.9 um each end has 2,293 M4 and M6
+positions for its 1,362 agent pins, but the straps and the pin spacing leave too few contiguous
+slots for the request and grant quarters, and the pin placer stops (PPL-0107).
+
+Three attempts at 50% (run R26) confirmed the count. With the crossbar as one mass, the global
+router left 92,644 overflow, almost all on M2, M4 and M6 over the middle third of the row. With
+the units fenced by data flow, neither detailed placement nor global routing completed. With 512
+crossing wires moved to the channels, 35,378 overflow remained. For the crossing to take the share
+that the routed row gives it, the row must be about 104 um tall, so the switch keeps its 103.2 um
+row and the die its outline of section 8.1.
+
 8.5 Pass-through and write-back wires
 -------------------------------------
 
@@ -764,9 +859,9 @@ and its detailed route adds their M6 shapes back as obstructions of the partitio
 Partitions route on M1 to M6 and the top on M1 to M7. core_clk enters on the south edge, and the
 top's tree runs in the channels to the five partition clock pins and the top's registers. Each
 partition builds its own tree to a planned insertion delay, and the top balances its registers to
-the partitions' latencies. Clock skew between partitions is held within 50 ps, the share taken in
-the partition port budgets (section 10.3). fabric_clk enters on the north edge, and its tree
-runs down the centre to both pass-through stages.
+the partitions' latencies. Clock skew between partitions is held within 50 ps, and the partition
+port budgets (section 10.3) take that share on the setup side and on the hold side. fabric_clk
+enters on the north edge, and its tree runs down the centre to both pass-through stages.
 
 9 Power grid and IR drop
 ========================
@@ -880,6 +975,38 @@ The agent and write-back ports are links at the hub's edge, so the hub and the b
 cycle each. axi_clken is in the AXI group and keeps its 900 ps against core_clk, so axi_clken_q
 stands beside its pin in the south strip. In shift mode every port has 3.0 ns in and out at 10 ns.
 
+The budget leaves axi_clken_q a narrow window at the slow corner, where its setup and its hold are
+judged against the same reference register. Both clock paths are about 480 ps long and share only
+the root, and no common path is credited to an input's reference pin, so the early and late
+arrivals of the two registers differ by 127 ps in all. The window is worked out below from R23's
+sign-off run at SS (R25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - period less the input delay
+     - 211
+   * - setup and hold uncertainty
+     - -38
+   * - setup and hold time of SDFHx1
+     - -29
+   * - slow and fast data path from the pin
+     - -2
+   * - early and late arrival, reference register and axi_clken_q
+     - -127
+   * - setup and hold slack together
+     - 15
+
+The register's lead over the mean arrival decides how the 15 ps are divided. Built of the tree's
+low-threshold buffers, that lead shrank at the fast corner to less than hold needs there (R23's
++1.0 ps). Its own delay chain is therefore built of regular-threshold buffers, which shrink more
+from SS to FF than the low-threshold tree,
+and each stage of the flow swaps buffers of that chain between the two thresholds to centre the
+window on its own wires. Sign-off's port-skew limit keeps the lead within 55.6 ps at every corner.
+
 10.3 Partition port budgets
 ---------------------------
 
@@ -891,6 +1018,40 @@ Each partition port therefore has an input and output delay of 650 ps (250 + 350
 BUFx4_ASAP7_75t_R driver and a 10 fF load, against the mean clock arrival. Each side keeps
 1,111 - 650 - 30 = 431 ps inside, more than its planned share, and flat timing across the three
 levels judges the real path. In shift mode the partition ports have 3.0 ns at 10 ns.
+
+The hold side takes the same 50 ps of skew. At the fast corner a registered partition output
+changed at least 40 ps after its own partition's mean clock arrival (the switch's least; the
+banks' was 52.6 ps, R23's sign-off runs at FF, hold uncertainty included). The channel is a wire of
+at most 12 um, and its least delay is taken as 0. Each output towards the other partition
+therefore keeps its data 30 ps after its own mean, a minimum output delay of -30 ps, and the
+receiver, whose mean may come 50 ps after the sender's, sees the data change as early as
+30 - 50 + 0 = -20 ps, its minimum input delay. The receiver owns the hold check and repairs it.
+Ports that face the top keep 0, because the top times those paths through the partitions' timing
+views. The minimum delays of each interface are listed below, the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Output, minimum
+     - Input, minimum
+     - Hold repaired by
+   * - bank to switch (rsp_* to bk*_rsp_*)
+     - -30 ps
+     - -20 ps
+     - switch
+   * - switch to bank (bk*_req_* to req_*)
+     - -30 ps
+     - -20 ps
+     - bank
+   * - top to and from a partition (agent, write-back, configuration, status, reset, scan)
+     - 0 ps
+     - 0 ps
+     - top, through the views
+
+R23's partitions were built with 0 as the minimum delay of every port. The minimum delays above
+enter their constraints with their next build.
 
 The switch's core_rst_n is the exception. It comes from the top's last reset flop in the south
 strip, with no partition logic ahead of the channel, and fans out to every credit and valid flop of
@@ -981,7 +1142,9 @@ Every flop but those of the reset synchronizers is a scan flop. ASAP7's scan flo
 only an inverted output, so the chains invert. Each level stitches its own chains by location, with
 its scan ports declared in its RTL, and every chain reaches its own scan_in and scan_out pair at
 the top. The chains are listed below. No chain mixes core_clk and fabric_clk, so no chain needs a
-lockup latch.
+lockup latch. axi_clken_q is clocked up to 55 ps ahead of its core_clk neighbours (section 10.2),
+which the hold repair covers on the link after it. Its scan input had 71 ps of hold at SS and
+29 ps at FF on R23's finals, from a register on the common edge, and needs no latch either.
 
 .. list-table::
    :header-rows: 1
@@ -1012,22 +1175,118 @@ AXI clock gate on and holds both synchronized resets inactive.
 =================
 
 One lock rule is still awaiting approval from the hub software team, so the base ships without it
-and both revisions are delivered. Under the rule, a lock from the current holder of a HELD line
-gets NACK with the new status SELF_DEADLOCK (5) instead of joining the line's own chain. The
-decision table of the interface specification marks the row.
+and both revisions are delivered. Under the rule, a lock from the current holder of a HELD line is
+answered with NACK and the new status SELF_DEADLOCK (5) instead of joining the line's own chain,
+where it would wait for a release that only its own agent can send. The interface specification
+gives the rule at the ports, in its decision table (row 2) and in its sections 5.4 and 11.10.
 
-The base design already compares the requester's agent with the holder, for the release check, and
-already has a nack path with a status field, so the rule changes only the action priority and the
-status select in stage D. Only the bank master changes, by at most 150 cells added and 300 moved.
-Outlines, pins, macros, the clock tree and the top stay frozen, and any new flop joins an existing
-clock leaf and scan chain.
+12.1 Rule
+---------
 
-The base RTL and scripts stay as they are, so that make rebuilds the frozen database. The change
-is an RTL and test patch in eco/, which make applies to a copy, and a scripted ECO on the routed
-bank database. The ECO revision has its own sign-off configuration, a variant of the bank's with
-the same limits, a [frozen] table and its own goals, and its netlist is proved equivalent to the
-patched RTL. The top is signed off again with the revised bank's views. In both revisions the loop
-must close at 900 MHz.
+The rule applies to a LOCK whose requester is the holder of the line, with the line in the state
+HELD, in the directory as stage D sees it. That is the directory corrected by the two writes in
+flight (section 6.3), so a lock decided in the cycle after its own agent's grant, or after the
+release or write-back done that hands its agent the line as head waiter, is refused like any
+other. The requests that the rule leaves as in the base are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request
+     - Outcome in both revisions
+   * - LOCK of a WB_PENDING line by its last holder
+     - joins the chain, since a line that waits for its write-back has no holder
+   * - LOCK from a waiter that is not the holder
+     - joins the chain again
+   * - LOCK of a line that is not present
+     - GRANT or NACK NO_WAY
+   * - RELEASE, WB_DONE, other opcodes
+     - unchanged
+
+12.2 Decision in stage D
+------------------------
+
+The rule sits in the decision priority after the bad-opcode check and ahead of the first-waiter,
+append and no-waiter outcomes, so a holder's lock is refused as SELF_DEADLOCK even when the waiter
+array is full. It cannot meet the outcomes of a lock that misses, because a line that is not present
+has no holder.
+
+The response is a header-only NACK with the requester's agent and tag and the line address. It is
+formed in W and passes the response queue and the response engine like the other nacks, so an
+uncontended one is on the agent's grant port nine cycles after the lock's header. The directory
+entry, the waiter array, the waiter free list and the handoff buffer are left unchanged, and the
+holder keeps the line. The refused lock counts once in REQUESTS and once in NACKS, and GRANTS and
+WRITEBACKS do not move.
+
+The base already compares the requester's agent with the holder of each way for the release check.
+The ECO revision uses that compare to clear the lock's first-waiter, append and no-waiter outcomes,
+and adds one nack cause with its status code to the existing nack select. No register is added,
+because the nack status register of W already holds four bits. The compare is made in each way
+beside the count and free-entry terms, ahead of the hit select, and adds one term to each way's lock
+outcomes.
+
+A holder may send a lock and then its release before the nack returns. The lock is decided first,
+because one agent's requests to one bank are decided in order, so it is refused, and the nack
+reaches the agent after it has released the line. The agent takes the nack as the end of that lock
+and expects no grant for it (decision M4 of the protocol models).
+
+12.3 Verification
+-----------------
+
+The reference model takes the rule when the bench runs with the plusarg +revision=eco, and follows
+the base otherwise, so the same model compares both revisions with the RTL in every cycle. The ECO
+revision's testbench adds the run self_deadlock, whose cases are listed below. In that revision the
+contention run leaves out its two cases in which a holder joins its own chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Contents
+   * - holder_lock_alone
+     - the holder locks its line with no waiters, NACK SELF_DEADLOCK nine cycles later, then its
+       release writes the line back
+   * - holder_lock_with_waiters
+     - the holder locks its line behind two waiters, which are then granted in their order
+   * - lock_after_own_grant, lock_one_after_own_grant
+     - two locks of a free line from one agent one and two cycles apart, the second decided
+       through the bypass from W or from the prior write
+   * - lock_after_handoff
+     - a waiter's second lock decided in the cycle after the release that hands it the line
+   * - writeback_pending_lock
+     - the last holder locks its line while the write-back waits on wb_ready, joins the chain and
+       gets GRANT after the last beat
+   * - waiter_lock
+     - a waiter that is not the holder locks the line again and is granted twice in order
+   * - nack_after_release
+     - the counterexample of decision M4, a lock and then a release from the holder
+   * - holder_lock_waiters_full
+     - the holder's lock with all 128 waiter entries taken gets SELF_DEADLOCK, another agent's
+       lock NO_WAITER
+
+The run also compares the four counters of every bank with the responses that the agents saw. The
+sustained workload has no lock from a holder, so it stays cycle-exact at the same rate in both
+revisions.
+
+12.4 Delivery
+-------------
+
+The base RTL, testbench and scripts stay as they are, so that make rebuilds the frozen database.
+The RTL change is the patch eco/dir_bank.patch of rtl/dir_bank_lookup.sv, and the testbench change
+the patch eco/dir_tb.patch of tb/dir_tb.sv. make eco-src copies rtl/, tb/ and models/ to
+build/dir_bank_eco/src and applies both patches there, and make eco-bench runs every bench run of
+the bank and self_deadlock on that copy with +revision=eco. make eco-bench-selftest runs
+self_deadlock on the frozen RTL, which must fail. Only the bank master changes, by at most 150
+cells added and 300 moved, through a scripted ECO on the routed bank database. Outlines, pins,
+macros, the clock tree and the top stay frozen, and any new flop joins an existing clock leaf and
+scan chain.
+
+The ECO revision has its own sign-off configuration, a variant of the bank's with the same limits,
+a [frozen] table and its own goals, and its netlist is proved equivalent to the patched RTL. The top
+is signed off again with the revised bank's views. In both revisions the loop must close at
+900 MHz.
 
 13 Verification and sign-off
 ============================
@@ -1083,8 +1342,9 @@ listed below.
    * - reset_core, reset_axi, reset_pt
      - each reset alone in mid-traffic, with an access in the first cycle after it ends
 
-Each counterexample of the protocol models is a named case of these runs, which prints CASE and
-its name when it passes. The protocol models' description lists them in its section 7.
+The ECO revision's testbench adds the run self_deadlock (section 12.3). Each counterexample of the
+protocol models is a named case of these runs, which prints CASE and its name when it passes. The
+protocol models' description lists them in its section 7.
 
 13.3 Sign-off
 -------------

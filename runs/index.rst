@@ -429,6 +429,33 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 0
      - 19,321 cells, 72.8%; IR 0.86%
+   * - R26
+     - dir_switch
+     - 50%, R08 arrangement: placement and global route
+     - -116.0
+     - -10,453
+     - +3.8
+     - 92,644
+     - \-
+     - 62.9 um row, 50.5%
+   * - R26
+     - dir_switch
+     - 50%, data-flow fences: global placement (detailed placement and global route stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 62.9 um row, 50.5%
+   * - R26
+     - dir_switch
+     - 50%, 512 crossing wires in the channels: placement and global route
+     - -99.0
+     - -16,667
+     - +3.9
+     - 35,378
+     - \-
+     - 62.9 um row, 50.5%
 
 2 Records
 =========
@@ -483,3 +510,9 @@ The records below give the cause and the fix of each run that decided something.
      - `The top's grid beside the blocks, the routed masters, the switch's ECO <r22_rebuild_with_r21_fixes.rst>`__
    * - R23
      - `A clean rebuild of every level, the top's IR, clock leaf and hold <r23_clean_rebuild_and_top_fixes.rst>`__
+   * - R24
+     - `Surviving mutants shown to change no port <r24_surviving_mutants.rst>`__
+   * - R25
+     - `The AXI enable register, flat timing's port reference, hold budgets <r25_top_axi_and_flat_hold.rst>`__
+   * - R26
+     - `The switch row at 50%: three attempts <r26_switch_row_at_50.rst>`__

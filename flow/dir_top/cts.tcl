@@ -224,7 +224,10 @@ proc leaf_input {net} {
 # next level or a clock gate, they move behind a buffer of their own first,
 # since a delay ahead of a shared driver would delay the deeper leaves too
 # (a trial run that did so ran away to 1.65 ns).
-proc delay_leaf {net sinks count} {
+proc delay_leaf {net sinks count {master ""}} {
+  if {$master eq ""} {
+    set master $::delay_buffer
+  }
   set shared 0
   set loads  {}
   foreach iterm [$net getITerms] {
@@ -237,20 +240,23 @@ proc delay_leaf {net sinks count} {
   }
   set input [leaf_input $net]
   if {$shared || $input eq ""} {
-    buffer_loads $net $loads $::delay_buffer clkdelay_$::delay_count
+    buffer_loads $net $loads $master clkdelay_$::delay_count
     incr ::delay_count
     set input [leaf_input [[lindex $loads 0] getNet]]
     incr count -1
   }
-  delay_ahead $input $count
+  delay_ahead $input $count $master
   return [expr {$count + ($shared ? 1 : 0)}]
 }
 
 # A chain of delay buffers ahead of one input pin.
 set delay_count 0
-proc delay_ahead {iterm count} {
+proc delay_ahead {iterm count {master ""}} {
+  if {$master eq ""} {
+    set master $::delay_buffer
+  }
   for {set index 0} {$index < $count} {incr index} {
-    buffer_loads [$iterm getNet] [list $iterm] $::delay_buffer clkdelay_$::delay_count
+    buffer_loads [$iterm getNet] [list $iterm] $master clkdelay_$::delay_count
     incr ::delay_count
   }
 }
@@ -260,28 +266,27 @@ proc delay_ahead {iterm count} {
 # rounds take what the first leaves over.
 #
 # The AXI clock enable's port register takes a leaf of its own, aimed early.
-# Its input's 900 ps budget and the derates on some 450 ps of clock at both
-# ends leave a window of a few ps between hold at the fast corner and setup
-# at the slow one. A hold buffer costs about 2.5 times its fast delay in
-# setup, an earlier clock only the 1.6 times by which the tree grows from
-# the fast corner to the slow one. On the global router's wires the
-# register kept 5.7 ps of setup and -0.1 ps of hold on the common edge, and
-# 14.9 and 5.8 ps aimed 30 ps early, which put it 36 ps (slow) and 26 ps
-# (fast) before the mean, inside the 55 ps that sign-off allows. Aimed 30 ps
-# early, the register kept 31.0 ps of setup and -13.9 ps of hold (slow
-# corner) on the detailed router's extracted wires (R20), and one delay
-# buffer less (55 ps early) moves about 25 ps from setup to hold. Sign-off's
-# port-skew check counts this register among the core_clk port registers:
-# 44.5 ps before their mean at the slow corner aimed 30 ps early (R20), and
-# 60.3 ps aimed 55 ps early, over the 55.6 ps limit, while the hold repair
-# then left it no miss (R22's final top). Aimed 40 ps early, it should stand
-# about 51 ps before the mean, and the hold repair and mend_hold take the
-# rest.
-set leaf_offsets [dict create core_clk {axi_clken_q* 40.0}]
+# Its input's 900 ps budget counts from the mean arrival, and the register
+# and the reference register, about 480 ps from the port and apart below
+# the root, differ by 127 ps between their early and late arrivals at the
+# slow corner, with no common path credited to an input's reference pin.
+# Setup and hold at the slow corner therefore share about 15 ps (R23's
+# sign-off: 6.6 and 9.1 ps), and hold at the fast corner needs a lead over
+# the mean that the low-threshold tree shrank from 30.8 ps (slow) to 23.2 ps
+# (fast), which left it 1.0 ps. The register's own chain is built of
+# regular-threshold buffers, which shrink from the slow corner to the fast
+# one to 0.51 of their delay where the low-threshold ones keep 0.59 (ten
+# stages in sta), so the lead grows at the fast corner; each stage then
+# centres the slow corner's window by swapping thresholds along the chain
+# (flow/dir_top/hold.tcl). Sign-off's port-skew check keeps the register
+# within 55.6 ps of the mean at every corner.
+set leaf_offsets [dict create core_clk {axi_clken_q* 45.0}]
+set leaf_masters [dict create axi_clken_q* [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]]
 foreach inst [$block getInsts] {
   if {[string match axi_clken_q* [$inst getName]]} {
     set clken_clock [$inst findITerm CLK]
-    buffer_loads [$clken_clock getNet] [list $clken_clock] $delay_buffer clkdelay_axi_clken
+    buffer_loads [$clken_clock getNet] [list $clken_clock] [dict get $leaf_masters axi_clken_q*] \
+      clkdelay_axi_clken
   }
 }
 estimate_parasitics -placement
@@ -380,6 +385,15 @@ proc leaf_offset {port sinks} {
   return 0.0
 }
 
+proc leaf_master {sinks} {
+  dict for {pattern master} $::leaf_masters {
+    if {[string match $pattern [lindex $sinks 0]]} {
+      return $master
+    }
+  }
+  return $::delay_buffer
+}
+
 set step 25.0
 foreach port [list $clock_port fabric_clk] {
   for {set round 0} {$round < 3} {incr round} {
@@ -405,7 +419,7 @@ foreach port [list $clock_port fabric_clk] {
       }
       set count [expr {int(floor(($target - $offset - $time) / $step + 0.3))}]
       if {$count > 0} {
-        incr added [delay_leaf {*}$leaf $count]
+        incr added [delay_leaf {*}$leaf $count [leaf_master [lindex $leaf 1]]]
       }
     }
 

@@ -10,10 +10,25 @@
 # cell's cost to setup by less than its slow-corner delay. Delay cells here go
 # only where setup has 400 ps to spare, which the scan links have, and
 # buffers where it has 100 ps. What is left gets buffers with 5 ps to spare
-# and no hold margin: in trials that was axi_clken_q alone, the AXI clock
-# gate's enable register, 57 to 68 ps short of hold at the slow corner itself
-# with 73 ps of setup, behind an input whose budget is 900 ps; with 20 ps to
-# spare the repair left it as it was.
+# and no hold margin.
+#
+# The AXI clock gate's enable register, axi_clken_q, is left out of the
+# repair: a hold buffer on its data pin costs about 2.5 times its fast delay
+# in setup, and its window is set on its clock first (centre_enable below).
+proc enable_data_nets {} {
+  set nets {}
+  set pin [get_pins -quiet {axi_clken_q*/D}]
+  while {$pin ne ""} {
+    set net [get_nets -of_objects $pin]
+    lappend nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} break
+    set pin [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $pin] != 1} break
+  }
+  return $nets
+}
+
 proc repair_top_hold {hold_margin} {
   # The ECO calls this with no margin (flow/lib/eco.tcl). On R22's final top
   # the ECO's hold repair ended at -0.0 ps on the flow's own extraction,
@@ -23,6 +38,8 @@ proc repair_top_hold {hold_margin} {
   if {$::input_db eq "5_route.odb" && [info exists ::eco_hold_margin]} {
     set hold_margin $::eco_hold_margin
   }
+  set held [enable_data_nets]
+  set_dont_touch $held
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 400 -max_buffer_percent 40
@@ -40,7 +57,74 @@ proc repair_top_hold {hold_margin} {
       set_case_analysis 0 [get_ports scan_en]
     }
   }
+  unset_dont_touch $held
+  centre_enable
   mend_hold 0 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+  centre_enable
+}
+
+# The enable's delay chain is built of regular-threshold buffers
+# (flow/dir_top/cts.tcl), which keep its hold at the fast corner. At the
+# slow corner setup and hold on its input share some 15 ps, and the lead
+# that the tree stage set on placement estimates moved by 23 ps by the
+# global route in a trial (R24). Each stage therefore swaps buffers of the
+# chain between the regular and the low threshold, which have the same
+# footprint, one at a time while that raises the smaller of the register's
+# setup and hold slacks. A swap moves the clock by 5 ps at the slow corner
+# in a chain of light loads, and by up to 38 ps where a stage drives a long
+# wire (R24's global route). Only swaps are made, so the ECO keeps the
+# chain's cells and wires.
+proc enable_chain {} {
+  set block [ord::get_db_block]
+  set chain {}
+  set inst  [lindex [lmap cell [get_cells -quiet axi_clken_q*] {sta::sta_to_db_inst $cell}] 0]
+  if {$inst eq ""} {
+    return {}
+  }
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![string match clkdelay_* [$cell getName]] || ![string match BUFx2_* [[$cell getMaster] getName]]} break
+    lappend chain $cell
+    set iterm [$cell findITerm A]
+  }
+  return $chain
+}
+
+proc enable_worse {} {
+  set pin [get_pins axi_clken_q*/D]
+  return [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+}
+
+proc centre_enable {} {
+  set db     [ord::get_db]
+  set flavour [dict create BUFx2_ASAP7_75t_R [$db findMaster BUFx2_ASAP7_75t_L] \
+                           BUFx2_ASAP7_75t_L [$db findMaster BUFx2_ASAP7_75t_R]]
+  set chain  [enable_chain]
+  set worse  [enable_worse]
+  set start  $worse
+  set swaps  0
+  for {set round 0} {$round < [llength $chain]} {incr round} {
+    set best {}
+    foreach cell $chain {
+      set old [$cell getMaster]
+      $cell swapMaster [dict get $flavour [$old getName]]
+      set trial [enable_worse]
+      $cell swapMaster $old
+      if {$trial > $worse + 0.1 && ($best eq "" || $trial > [lindex $best 1])} {
+        set best [list $cell $trial]
+      }
+    }
+    if {$best eq ""} break
+    lassign $best cell worse
+    $cell swapMaster [dict get $flavour [[$cell getMaster] getName]]
+    incr swaps
+  }
+  set low [llength [lsearch -all [lmap cell $chain {[$cell getMaster] getName}] *_L]]
+  puts [format "centre_enable: %d swaps, %d of %d chain buffers low-threshold, worse slack %.1f -> %.1f ps" \
+          $swaps $low [llength $chain] $start $worse]
 }
 
 # What repair_timing leaves short of hold gets one buffer in front of its data
