@@ -13,6 +13,8 @@ all: ci
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/rtl.mk
+include eco/eco.mk
 -include formal/model.mk
 
 # ------------------------------------------------------------------------
