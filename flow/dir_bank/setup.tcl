@@ -75,8 +75,10 @@ set gds_allow_empty  {fakeregfile_*}
 
 # The ECO's incremental route keeps the router's default layers, and a stop
 # on a pin without access first takes the wires off the nets within 2, 4 and
-# then 8 um of it (flow/lib/eco.tcl), as in R16 to R20: the stage then
-# writes the database that passed sign-off (SHA-256 13c7a1e8...), whose route
-# ends at 275 router violations that sign-off's checks did not report (R21).
+# then 8 um of it (flow/lib/eco.tcl). The route no longer stops, because
+# the nets whose wires the route stage cut on a pin are routed again first.
+# The stage therefore no longer writes the database that passed sign-off in
+# R16 to R20 (SHA-256 13c7a1e8...), whose route ended at 275 router
+# violations (R21).
 set eco_route_layers 0
 set eco_retry_reach  {2.0 4.0 8.0}
