@@ -456,6 +456,33 @@ total. A dash means the figure does not exist at that stage.
      - 35,378
      - \-
      - 62.9 um row, 50.5%
+   * - R27
+     - dir_bank
+     - ECO stage again with the cut-point fix
+     - +44.9 (flow)
+     - 0
+     - +6.0 (flow, FF)
+     - \-
+     - 0 (router)
+     - SIGNOFF PASS, setup +44.9 ps, 0 router violations
+   * - R27
+     - dir_switch
+     - ECO stage again with the cut-point fix
+     - -83.5 (flow)
+     - \-
+     - -1.9 (flow)
+     - \-
+     - 0 (router; R23 1,995)
+     - not through sign-off
+   * - R28
+     - dir_bank ECO revision
+     - patch copied and placed; route at 214 violations after four rounds
+     - \-
+     - \-
+     - \-
+     - \-
+     - 214 (router)
+     - 250 cells added (limit 150), 197 removed, 0 moved
 
 2 Records
 =========
@@ -516,3 +543,7 @@ The records below give the cause and the fix of each run that decided something.
      - `The AXI enable register, flat timing's port reference, hold budgets <r25_top_axi_and_flat_hold.rst>`__
    * - R26
      - `The switch row at 50%: three attempts <r26_switch_row_at_50.rst>`__
+   * - R27
+     - `ECO route: wire cut points on flop pins <r27_eco_route_cut_points.rst>`__
+   * - R28
+     - `ECO revision of the bank, first pass <r28_eco_revision_first_pass.rst>`__

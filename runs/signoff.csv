@@ -9,13 +9,13 @@ dir_bank,core_area_um2,8965.97
 dir_bank,die_area_um2,9423.61
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,2
-dir_bank,hold_slack_ns,0.00604
+dir_bank,hold_slack_ns,0.006038
 dir_bank,period_ns,1.111
-dir_bank,power_mw,72.0304
-dir_bank,setup_slack_ns,0.04142
+dir_bank,power_mw,72.0299
+dir_bank,setup_slack_ns,0.044851
 dir_bank,synth_cells,16717
 dir_bank,timed_endpoints,15996
-dir_bank,wire_length_um,153879
+dir_bank,wire_length_um,153897
 dir_switch,bench_cycles,3075
 dir_switch,bench_greq_per_s,3.6004
 dir_switch,bench_greq_random_per_s,1.918
