@@ -468,12 +468,12 @@ total. A dash means the figure does not exist at that stage.
    * - R27
      - dir_switch
      - ECO stage again with the cut-point fix
-     - -83.5 (flow)
-     - \-
-     - -1.9 (flow)
+     - -83.5 (sign-off)
+     - -19,530 (sign-off)
+     - +0.5 (sign-off)
      - \-
      - 0 (router; R23 1,995)
-     - not through sign-off
+     - routing passes; 8 slew pins; other checks not run
    * - R28
      - dir_bank ECO revision
      - patch copied and placed; route at 214 violations after four rounds

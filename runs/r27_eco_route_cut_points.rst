@@ -113,9 +113,17 @@ Its router then converged on its own: 13,342, 2,134, 1,574 ... 23, 4, 4 and 0 vi
 about 40 minutes at ten threads (R23: every net routed again, 1,995 left after 94 minutes). On the
 flow's extraction the switch reads setup -83.5 ps and hold -1.9 ps after the ECO (R23: -90.1 ps
 and -0.9 ps), with the same two crossbar pins over the slew limit (625 ps on ``_48284_/C2`` and
-``_44440_/B1``). The switch's new final database has not been through sign-off.
+``_44440_/B1``). ``signoff run signoff/dir_switch.toml --only routing,slack,electrical -j 6`` on
+the new final database gave::
 
-Not run: the top's ECO stage with the fix, and sign-off on the switch's new database. The check handles the four usual orientations and stops on any other, and
+    PASS  routing      6 of 6 items passed
+    fail setup/func/SS: -0.083543 ns (at least 0), u_ingress1.hdr_count_q[1]$_SDFF_PN0_/QN to bk2_req_data[191]$_DFF_P_/D; 970 of 32316 endpoints miss, by 19.53 ns in all
+    fail slew/func/SS: 8 pins over; worst _48284_/C2 0.6252 ns (at most 0.32), _44440_/B1 0.6252 ns (at most 0.32)
+
+Hold passes at every corner (+0.49 ps at worst). The rest of the switch's sign-off was not run on
+this database.
+
+Not run: the top's ECO stage with the fix, and the switch's full sign-off. The check handles the four usual orientations and stops on any other, and
 looks at cell pins only, not at the level's own ports.
 
 5 Repeat of the switch's global route

@@ -12,8 +12,9 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 The design is **not signed off**. The bank is SIGNOFF PASS, the switch and the top are SIGNOFF
 OPEN, and every miss stands in `signoff/pending`. The bank's figures come from run R27 (the flow of
-commit `7fe7167`), the switch's and the top's from R23 (the flow of commit `3da0957` for the
-switch and `2e22329` for the top, recorded at commit `fddea00`), flat timing from R25 (commit
+commit `7fe7167`), the switch's from R27 (`7fe7167`) where the table says so and R23 otherwise, the top's from R23
+(the flow of commit `3da0957` for the switch and `2e22329` for the top, recorded at commit
+`fddea00`), flat timing from R25 (commit
 `dab6177`) on R23's databases, the switch-row attempts from R26 (the flow of `4134092` with the
 attempts' changes) and the ECO revision from R28 (commit `c0c23f1`). Timing is at SS with 5% OCV and the uncertainties, on extracted parasitics.
 Every run is listed in `runs/index.rst`.
@@ -25,7 +26,7 @@ The table gives each target with the latest measured result and the run that gav
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | bank, sign-off | SIGNOFF PASS | PASS; setup +44.9 ps (SS), hold +6.0 ps (FF); 0 router violations after its ECO stage (R23: 275) | R27 |
-| switch, sign-off | SIGNOFF PASS | OPEN; setup -90.1 ps (1,057 endpoints, TNS -21.34 ns), hold +2.1 ps (FF), 10 pins over the 320 ps slew limit (up to 591.1 ps), 1,995 router violations after its ECO stage; the ECO stage rebuilt with the fix routes to 0 violations, setup -83.5 ps on the flow's wires, not yet signed off | R23, R27 |
+| switch, sign-off | SIGNOFF PASS | OPEN; setup -90.1 ps (1,057 endpoints, TNS -21.34 ns), hold +2.1 ps (FF), 10 pins over the 320 ps slew limit (up to 591.1 ps), 1,995 router violations after its ECO stage; rebuilt with the ECO-stage fix: 0 router violations, routing passes, setup -83.5 ps (970 endpoints, TNS -19.53 ns), hold +0.5 ps, 8 pins over the slew limit (up to 625.2 ps), the other checks not run again | R23, R27 |
 | top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch | R23 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | first pass: 250 cells added, 0 moved, 214 router violations; bench 12 of 12 runs on its RTL; timing, equivalence and sign-off not run | R28 |
@@ -45,8 +46,8 @@ The table gives each target with the latest measured result and the run that gav
 The bank's power (72.03 mW on the workload) and the top's (365.8 mW) count the register files
 twice. The locked limits give each register file the specification's power (2 mW and 1.5 mW,
 `power.macro_mw`), and `signoff` adds that to the internal power that the platform's Liberty
-view already gives the register files (60.97 mW of macro power in the bank). The sum is the
-command's, not a project setting. The power figures and the IR drops rest on it and are estimates.
+view already gives the register files (60.97 mW of macro power in the bank). The sum is made by
+the command from the locked setting and the platform's view; the project sets neither figure. The power figures and the IR drops rest on it and are estimates.
 
 ## Status
 
@@ -64,9 +65,9 @@ Closed:
 - the ECO revision's rule, reference model, bench (`make eco-bench`), and the physical ECO's stages with their cell count (`scripts/eco_count`)
 
 Open:
-- the switch: setup -90.1 ps and slew on crossbar nets that the router takes round their span,
-  and its rebuilt ECO stage, which now routes to 0 violations with setup -83.5 ps on the flow's
-  wires (R27), has not been through sign-off
+- the switch: setup -83.5 ps and slew (8 pins, up to 625.2 ps) on crossbar nets that the router
+  takes round their span; its ECO stage now routes to 0 violations (R27), and its full sign-off
+  has not been run again on that database
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
 - the top: hold -0.74 ps at FF in the shift mode at the AXI enable register; its new delay chain
