@@ -12,11 +12,11 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 The design is **not signed off**. The bank is SIGNOFF PASS, the switch and the top are SIGNOFF
 OPEN, and every miss stands in `signoff/pending`. The bank's figures come from run R27 (the flow of
-commit `7fe7167`), the switch's from R27 (`7fe7167`) where the table says so and R23 otherwise, the top's from R23
-(the flow of commit `3da0957` for the switch and `2e22329` for the top, recorded at commit
-`fddea00`), flat timing from R25 (commit
-`dab6177`) on R23's databases, the switch-row attempts from R26 (the flow of `4134092` with the
-attempts' changes) and the ECO revision from R28 (commit `c0c23f1`). Timing is at SS with 5% OCV and the uncertainties, on extracted parasitics.
+commit `7fe7167`). The switch's come from R27 where the table says so and otherwise from R23 (the
+flow of commit `3da0957`), and the top's from R23 (the flow of commit `2e22329`, recorded at commit
+`fddea00`). Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
+attempts from R26 (the flow of `4134092` with the attempts' changes) and the ECO revision from R28
+(commit `c0c23f1`). Timing is at SS with 5% OCV and the uncertainties, on extracted parasitics.
 Every run is listed in `runs/index.rst`.
 
 ## Targets and results
