@@ -52,3 +52,10 @@ set_input_delay  {*}$switch_side -min 0   $inputs
 set_input_delay  {*}$switch_side -max 650 $inputs
 set_output_delay {*}$switch_side -min 0   $outputs
 set_output_delay {*}$switch_side -max 650 $outputs
+
+# Hold side of the ports that face the switch (specification, section 10.3):
+# each output keeps its data 30 ps after this partition's mean clock arrival,
+# and an input may change 20 ps before it, since the switch's mean may come
+# 50 ps after this one's. This partition repairs its inputs' hold.
+set_input_delay  {*}$switch_side -min -20 [get_ports req_*]
+set_output_delay {*}$switch_side -min -30 [get_ports rsp_*]

@@ -59,6 +59,13 @@ set_input_delay  {*}$neighbour -max 650 $bank_inputs
 set_output_delay {*}$neighbour -min 0   $bank_outputs
 set_output_delay {*}$neighbour -max 650 $bank_outputs
 
+# Hold side of the ports that face the banks (specification, section 10.3):
+# each output keeps its data 30 ps after this partition's mean clock arrival,
+# and an input may change 20 ps before it, since a bank's mean may come 50 ps
+# after this one's. This partition repairs its inputs' hold.
+set_input_delay  {*}$neighbour -min -20 [get_ports -filter "direction == input"  bk*_rsp_*]
+set_output_delay {*}$neighbour -min -30 [get_ports -filter "direction == output" bk*_req_*]
+
 # write-back stage of the top
 set wb_inputs      [get_ports -filter "direction == input"  wb_*]
 set wb_outputs     [get_ports -filter "direction == output" wb_*]

@@ -48,3 +48,10 @@ set_input_delay  {*}$tester_side -min 0    $inputs
 set_input_delay  {*}$tester_side -max 3000 $inputs
 set_output_delay {*}$tester_side -min 0    $outputs
 set_output_delay {*}$tester_side -max 3000 $outputs
+
+# Hold side of the ports that face the banks (specification, section 10.3):
+# each output keeps its data 30 ps after this partition's mean clock arrival,
+# and an input may change 20 ps before it, since a bank's mean may come 50 ps
+# after this one's. This partition repairs its inputs' hold.
+set_input_delay  {*}$tester_side -min -20 [get_ports -filter "direction == input"  bk*_rsp_*]
+set_output_delay {*}$tester_side -min -30 [get_ports -filter "direction == output" bk*_req_*]

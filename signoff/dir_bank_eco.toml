@@ -46,6 +46,19 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
+# The hold side of the switch connections (specification, section 10.3): the
+# switch's data may change 20 ps before this partition's mean clock arrival,
+# and the bank keeps its own 30 ps after it.
+[[timing.port]]
+name      = "req_*"
+modes     = ["func", "shift"]
+input_ns  = [-0.02, 0.65]
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["func", "shift"]
+output_ns = [-0.03, 0.65]
+
 # ------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------

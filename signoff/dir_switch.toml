@@ -46,6 +46,19 @@ name      = "bk*"
 modes     = ["func"]
 input_ns  = [0.0, 0.65]
 
+# The hold side of the bank connections (specification, section 10.3): the
+# banks' data may change 20 ps before this partition's mean clock arrival,
+# and the switch keeps its own 30 ps after it.
+[[timing.port]]
+name      = "bk*_rsp_*"
+modes     = ["func", "shift"]
+input_ns  = [-0.02, 0.65]
+
+[[timing.port]]
+name      = "bk*_req_*"
+modes     = ["func", "shift"]
+output_ns = [-0.03, 0.65]
+
 [[timing.port]]
 name      = "wb_*"
 modes     = ["func"]
