@@ -74,16 +74,31 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Mean arrival at the partitions' registers, and at the top's own core_clk
-# registers and the AXI clock gate, in the slow corner's ps.
-proc partition_latency {} {
+# Mean arrival at each partition's registers (its clock pin's arrival and
+# its view's insertion delay), at the partitions' registers together, and
+# at the top's own core_clk registers and the AXI clock gate, in the slow
+# corner's ps.
+proc partition_latencies {} {
   set values {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      lappend values [expr {[arrival [$inst getName]/core_clk] + [view_insertion [[$inst getMaster] getName]]}]
+      dict set values [$inst getName] \
+        [expr {[arrival [$inst getName]/core_clk] + [view_insertion [[$inst getMaster] getName]]}]
     }
   }
-  return [mean $values]
+  return $values
+}
+
+proc partition_latency {} {
+  return [mean [dict values [partition_latencies]]]
+}
+
+proc partition_latest {} {
+  return [tcl::mathfunc::max {*}[dict values [partition_latencies]]]
+}
+
+proc partition_report {} {
+  return [join [lmap {name time} [partition_latencies] {format "%s %.1f" $name $time}] ", "]
 }
 
 proc register_pins {} {
@@ -154,7 +169,8 @@ set clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "top registers %.1f ps, partition registers %.1f ps" [top_latency] [partition_latency]]
+puts [format "top registers %.1f ps, partition registers %.1f ps (%s)" [top_latency] [partition_latency] \
+  [partition_report]]
 
 # The tree builder leaves the top's own leaves far apart: its registers lie
 # in thin strips along the die's edges, round the partitions, and in a trial
@@ -406,7 +422,7 @@ foreach port [list $clock_port fabric_clk] {
     }
     set target [tcl::mathfunc::max {*}[lmap time $arrival offset $offsets {expr {$time + $offset}}]]
     if {$port eq $clock_port} {
-      set target [expr {max($target, [partition_latency])}]
+      set target [expr {max($target, [partition_latest])}]
     }
     puts [format "%s round %d: %d leaves from %.1f to %.1f ps, target %.1f ps" $port $round \
       [llength $leaves] [tcl::mathfunc::min {*}$arrival] [tcl::mathfunc::max {*}$arrival] $target]
@@ -435,11 +451,20 @@ foreach port [list $clock_port fabric_clk] {
         incr added $count
       }
     }
+    # Each partition takes its own delay ahead of the buffer at its clock
+    # pin, so that its registers, not only the partitions' mean, come at the
+    # target. The banks' trees are some 230 ps shallower than the switch's
+    # at the slow corner (147 against 374 ps, R25), and one delay ahead of
+    # all five pins left the banks' registers about 190 ps before the
+    # switch's in flat timing, against the 50 ps that the partition budgets
+    # allow (specification, sections 8.6 and 10.3).
     if {$port eq $clock_port} {
-      set count [expr {int(floor(($target - [partition_latency]) / $step + 0.3))}]
-      if {$count > 0} {
-        delay_ahead [[[ord::get_db_block] findInst clkbuf_partitions] findITerm A] $count
-        incr added $count
+      dict for {name latency} [partition_latencies] {
+        set count [expr {int(floor(($target - $latency) / $step + 0.3))}]
+        if {$count > 0} {
+          delay_ahead [[[ord::get_db_block] findInst clkbuf_$name] findITerm A] $count
+          incr added $count
+        }
       }
     }
     estimate_parasitics -placement
@@ -447,8 +472,8 @@ foreach port [list $clock_port fabric_clk] {
     if {$added == 0} break
   }
 }
-puts [format "top registers %.1f ps, partition registers %.1f ps after %d delay buffers" \
-  [top_latency] [partition_latency] $delay_count]
+puts [format "top registers %.1f ps, partition registers %.1f ps (%s) after %d delay buffers" \
+  [top_latency] [partition_latency] [partition_report] $delay_count]
 detailed_placement
 
 # ----------------------------------------------------------------------------
