@@ -858,9 +858,15 @@ and its detailed route adds their M6 shapes back as obstructions of the partitio
 
 Partitions route on M1 to M6 and the top on M1 to M7. core_clk enters on the south edge, and the
 top's tree runs in the channels to the five partition clock pins and the top's registers. Each
-partition builds its own tree to a planned insertion delay, and the top balances its registers to
-the partitions' latencies. Clock skew between partitions is held within 50 ps, and the partition
-port budgets (section 10.3) take that share on the setup side and on the hold side. fabric_clk
+partition builds its own tree, and the partitions' trees differ in depth: the switch's clock gates
+and their balancing put its registers' mean about 390 ps after its clock pin at SS, and a bank's
+about 150 ps after its pin. The planned arrival is therefore the deepest partition's, the switch's:
+the top takes each partition's insertion delay from its slow timing view, puts a delay of its own
+ahead of each partition's clock pin (flow/dir_top/cts.tcl), and brings every partition's register
+mean and its own registers to the latest of them. One delay ahead of all five pins, as built up to
+R23, balanced only the partitions' mean, and left the banks' registers about 190 ps before the
+switch's in flat timing (R25). Clock skew between partitions is held within 50 ps, and the
+partition port budgets (section 10.3) take that share on the setup side and on the hold side. fabric_clk
 enters on the north edge, and its tree runs down the centre to both pass-through stages.
 
 9 Power grid and IR drop
@@ -1050,8 +1056,9 @@ views. The minimum delays of each interface are listed below, the same in both m
      - 0 ps
      - top, through the views
 
-R23's partitions were built with 0 as the minimum delay of every port. The minimum delays above
-enter their constraints with their next build.
+The partitions' constraints carry these minimum delays in both modes (constraints/dir_bank_func.sdc,
+dir_bank_shift.sdc, dir_switch_func.sdc and dir_switch_shift.sdc), and their sign-off
+configurations hold the SDC to them, from run R29 on; R23's partitions were built with 0.
 
 The switch's core_rst_n is the exception. It comes from the top's last reset flop in the south
 strip, with no partition logic ahead of the channel, and fans out to every credit and valid flop of
@@ -1220,11 +1227,15 @@ holder keeps the line. The refused lock counts once in REQUESTS and once in NACK
 WRITEBACKS do not move.
 
 The base already compares the requester's agent with the holder of each way for the release check.
-The ECO revision uses that compare to clear the lock's first-waiter, append and no-waiter outcomes,
-and adds one nack cause with its status code to the existing nack select. No register is added,
-because the nack status register of W already holds four bits. The compare is made in each way
-beside the count and free-entry terms, ahead of the hit select, and adds one term to each way's lock
-outcomes.
+The ECO revision takes that compare of the hit way once, after the hit select, as the rule's term
+(a lock, and the hit way's compare), and applies the term at W's registers: it clears the enables of
+the directory way write, the waiter write and the free list's two takes, sets the response valid,
+and makes the response opcode NACK and its status SELF_DEADLOCK. The decision's other W registers
+(the next entry, the waiter address and next pointer, the read address) keep the base's values,
+which nothing reads without a way write, a waiter write or a pop. No register is added, because the
+nack status register of W already holds four bits. The term is made from nets that the base already
+has (the hit and the way compares), so the physical ECO adds a few gates beside the decision and
+leaves each way's outcomes as they are.
 
 A holder may send a lock and then its release before the nack returns. The lock is decided first,
 because one agent's requests to one bank are decided in order, so it is refused, and the nack
