@@ -40,7 +40,7 @@ endef
 $(ECO_DIR)/synth.inputs: $(ECO_SRC)/.patched $(LIB)/synth.tcl $(LIB)/platform.tcl FORCE
 	$(call eco_hash,synth,$(eco_rtl))
 
-$(ECO_DIR)/patch.inputs: $(ECO_BASE_DB) $(ECO_BASE_DRC) \
+$(ECO_DIR)/patch.inputs: $(ECO_BASE_DB) $(ECO_BASE_DRC) $(LIB)/cut_points.tcl \
                          $(ECO_DIR)/synth.v $(ECO_FLOW)/patch.tcl $(ECO_FLOW)/compare.tcl \
                          $(OPEN_INPUTS) constraints/$(ECO_LEVEL)_func.sdc FORCE
 	$(call eco_hash,route)

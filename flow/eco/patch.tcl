@@ -547,6 +547,15 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
 }
 close $report
 
+# Nets whose routed wire is cut on a gcell line inside one of their own pins,
+# beside its access point, stopped the bank's ECO route on a pin without
+# access (DRT-1231, R27); they are routed again with the changed nets.
+source flow/lib/cut_points.tcl
+set cut [cut_on_pins $touched]
+puts "eco: [dict size $cut] nets cut on a pin routed again"
+puts $channel "nets cut on a pin routed again [dict size $cut]"
+set touched [dict merge $touched $cut]
+
 set destroyed 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
