@@ -15,6 +15,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/rtl.mk
 include eco/eco.mk
+include eco/top.mk
 -include formal/model.mk
 
 # ------------------------------------------------------------------------

@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 BLOCKS           := dir_bank dir_switch
+# Levels with abstract and timing views: the partitions for the top, and the
+# top for the hub (make handoff).
+VIEW_LEVELS      := $(BLOCKS) dir_top
 CORNERS          := FF TT SS
 
 # The views come from the routed database, since views of an earlier stage
@@ -22,16 +25,19 @@ $(BUILD)/%/abstract.inputs: $(BUILD)/%/$(ABSTRACT_DB) $(LIB)/abstract.tcl $(LIB)
 	$(hash_inputs)
 
 # One session a corner; the slow one writes the abstract last.
-$(foreach level,$(BLOCKS),$(BUILD)/$(level)/$(level).lef): $(BUILD)/%.lef: $(BUILD)/$$(*D)/abstract.inputs
+$(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/$(level).lef): $(BUILD)/%.lef: $(BUILD)/$$(*D)/abstract.inputs
 	$(call run,$(*D),abstract_FF,CORNER=FF INPUT_DB=$(ABSTRACT_DB) $(OPENROAD_RUN) $(LIB)/abstract.tcl)
 	$(call run,$(*D),abstract_TT,CORNER=TT INPUT_DB=$(ABSTRACT_DB) $(OPENROAD_RUN) $(LIB)/abstract.tcl)
 	$(call run,$(*D),abstract_SS,CORNER=SS INPUT_DB=$(ABSTRACT_DB) $(OPENROAD_RUN) $(LIB)/abstract.tcl)
 
-$(filter %.lib,$(call VIEWS,$(BLOCKS))): $(BUILD)/%.lib: $(BUILD)/$$(*D)/$$(*D).lef ;
+$(filter %.lib,$(call VIEWS,$(VIEW_LEVELS))): $(BUILD)/%.lib: $(BUILD)/$$(*D)/$$(*D).lef ;
+
+# The top's timing views read the partitions' views of their corner.
+$(BUILD)/dir_top/abstract.inputs: $(call VIEWS,$(BLOCKS))
 
 %-abstract: $(BUILD)/$$*/$$*.lef ;
 
-.PRECIOUS: $(call VIEWS,$(BLOCKS)) $(BUILD)/%/abstract.inputs
+.PRECIOUS: $(call VIEWS,$(VIEW_LEVELS)) $(BUILD)/%/abstract.inputs
 
 # ----------------------------------------------------------------------------
 # Levels built on hardened blocks

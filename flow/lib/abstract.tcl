@@ -10,7 +10,8 @@ set_thread_count $::env(THREADS)
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output and hide hold at the next level.
-foreach file [concat $liberty($corner) $macro_liberty] {
+# A level built on hardened blocks reads their views of the same corner.
+foreach file [concat $liberty($corner) $macro_liberty [block_views $corner]] {
   read_liberty $file
 }
 read_db $build/$::env(INPUT_DB)
@@ -50,6 +51,14 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
 if {$corner ne "SS"} {
+  exit
+}
+
+# The top's abstract is for the hub, which routes over it only on the
+# layers above the top's own: every layer up to the top's highest is
+# covered whole.
+if {[info exists blocks]} {
+  write_abstract_lef -bloat_occupied_layers $build/$top.lef
   exit
 }
 
