@@ -16,8 +16,9 @@ and power it.
 ================
 
 The block is handed over as the views listed below, for the base revision and for the ECO revision
-alike. The Makefile builds every view from a clean checkout of the repository with the installed
-tools.
+alike. ``make handoff`` builds every level of both revisions and writes the views to
+``build/handoff/base`` and ``build/handoff/eco`` (eco/top.mk), each folder with a SHA256SUMS file;
+nothing built is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +30,19 @@ tools.
      - the final layout of dir_top with the four banks and the switch, fill included
    * - LEF
      - the abstract of dir_top: outline, signal pins with their layers and edges, supply pins on
-       M7, obstructions on M1 to M7
+       M7, every layer from M1 to M7 covered whole as obstruction
    * - Liberty
-     - one timing model per corner (SS, TT and FF), each written in a session of its own corner
+     - one timing model per corner (SS, TT and FF), each written in a session that loads only its
+       own corner, on the partitions' views of that corner, from the functional SDC with every
+       driving cell taken out (a clock port's driver would count into every arc)
    * - netlist
      - the final gate-level Verilog of dir_top and its partitions, scan included
    * - SPEF
-     - the parasitics extracted from the final layout
+     - the parasitics of each level extracted from its final layout, one file per level and corner;
+       the platform has one set of extraction rules, so a level's three files are the same
    * - SDC
      - constraints/dir_top_func.sdc and constraints/dir_top_shift.sdc, the block's clocks,
-       port budgets and case analysis by mode
+       port budgets and case analysis by mode, and the partitions' own constraints beside them
 
 The Liberty views include the clock insertion delay of the block's trees, so the hub balances
 core_clk and fabric_clk to the block from them. Timing figures that rest on the register files'
@@ -73,6 +77,9 @@ gives each pin's place.
 
 The hub floorplan gives the memory-return bus no other path than across the block, and it crosses
 the bank-to-switch channels inside the outline on M7.
+
+The block uses M1 to M7. The hub may route over it on M8 and M9 only, and its supply straps on M8
+and M9 may cross it; the abstract covers M1 to M7 whole.
 
 4 Pass-through
 ==============

@@ -11,7 +11,7 @@ SLVT_STAGE     ?= final
 
 .PHONY: check-all check-four-state check-scan check-flat-timing check-slvt check-ir \
         check-selftest check-four-state-selftest check-scan-selftest \
-        check-flat-timing-selftest check-slvt-selftest check-ir-selftest
+        check-flat-timing-selftest check-slvt-selftest check-ir-selftest check-eco-config-selftest
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -65,7 +65,7 @@ define expect_pass
 endef
 
 check-selftest: check-four-state-selftest check-scan-selftest check-flat-timing-selftest \
-                check-slvt-selftest check-ir-selftest
+                check-slvt-selftest check-ir-selftest check-eco-config-selftest
 
 check-four-state-selftest:
 	$(call expect_fail,four_state_reset_open,scripts/four_state_sim \
@@ -106,3 +106,13 @@ check-ir-selftest:
 	$(call expect_pass,ir_within,scripts/ir_split --reports $(CHECKS_CASES)/ir_split/within)
 	$(call expect_fail,ir_over,scripts/ir_split --reports $(CHECKS_CASES)/ir_split/over,^dir_top .*over 1)
 	$(call expect_fail,ir_stale,scripts/ir_split --reports $(CHECKS_CASES)/ir_split/stale,^dir_bank .*older than)
+
+# The ECO revision's generated configurations: the committed top configuration
+# is current, and a stale one, or a [frozen] list that misses a removed cell,
+# is rejected.
+check-eco-config-selftest:
+	$(call expect_pass,eco_top_config_current,scripts/eco_top_config --check)
+	$(call expect_fail,eco_top_config_stale,scripts/eco_top_config --check \
+	  $(CHECKS_CASES)/eco_config/dir_top_eco_stale.toml,differs from its generation)
+	$(call expect_fail,eco_frozen_except_stale,scripts/eco_frozen_except --check \
+	  $(CHECKS_CASES)/eco_config/eco_patch.txt $(CHECKS_CASES)/eco_config/dir_bank_eco_stale.toml,differs from)
