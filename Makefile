@@ -47,13 +47,18 @@ ci-selftest: check-selftest check-floorplan-selftest
 # Sign-off, outside CI
 # ------------------------------------------------------------------------
 
-# Every level from a clean checkout to GDS, then the command and the own checks.
-signoff: $(foreach level,$(LEVELS),$(level)-finish)
+# Every level of both revisions from a clean checkout to GDS, then the
+# command and the own checks. The ECO revision's bank is signed off before
+# its top, whose levels check reads the bank's run.
+ECO_CONFIGS := signoff/dir_bank_eco.toml signoff/dir_top_eco.toml
+
+signoff: $(foreach level,$(LEVELS),$(level)-finish) dir_bank_eco-finish dir_top_eco-finish
 	$(MAKE) signoff-levels
 	$(MAKE) check-all
 
 signoff-levels:
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
+	for config in $(foreach level,$(LEVELS),signoff/$(level).toml) $(ECO_CONFIGS); do \
+	  $(SIGNOFF) run $$config || exit 1; done
 
 # ------------------------------------------------------------------------
 # Protocol models, outside CI
