@@ -483,6 +483,24 @@ total. A dash means the figure does not exist at that stage.
      - \-
      - 214 (router)
      - 250 cells added (limit 150), 197 removed, 0 moved
+   * - R29
+     - dir_bank
+     - rebuilt with the hold budgets; detailed route at 1 violation after 53 iterations, still running
+     - +20.1 (grt)
+     - 0
+     - -12.8 (grt)
+     - 0
+     - 1 (router, unfinished)
+     - 19,826 cells, 58.3%; 1,247 hold buffers at the tree stage
+   * - R29
+     - dir_switch
+     - rebuilt with the hold budgets; detailed route stopped in its 18th iteration
+     - +10.6 (grt)
+     - 0
+     - -58.8 (grt)
+     - 0
+     - 3,263 (router, stopped)
+     - 62,435 cells, 40.7%; 5,785 cells added from the tree stage to the end of global route
 
 2 Records
 =========
@@ -547,3 +565,5 @@ The records below give the cause and the fix of each run that decided something.
      - `ECO route: wire cut points on flop pins <r27_eco_route_cut_points.rst>`__
    * - R28
      - `ECO revision of the bank, first pass <r28_eco_revision_first_pass.rst>`__
+   * - R29
+     - `Rebuild with the partition hold budgets, stopped in routing <r29_hold_budgets_rebuild.rst>`__

@@ -16,7 +16,10 @@ commit `7fe7167`). The switch's come from R27 where the table says so and otherw
 flow of commit `3da0957`), and the top's from R23 (the flow of commit `2e22329`, recorded at commit
 `fddea00`). Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
 attempts from R26 (the flow of `4134092` with the attempts' changes) and the ECO revision from R28
-(commit `c0c23f1`). Timing is at SS with 5% OCV and the uncertainties, on extracted parasitics.
+(commit `c0c23f1`); its bench on the revised RTL from R29 (commit `8a82b9b`). R29 (the flow of
+commit `8fe9a0b`, with the partition hold budgets) rebuilt the bank and the switch up to their
+detailed routes and reached no final database, so no figure of the table comes from it but where
+the table says so. Timing is at SS with 5% OCV and the uncertainties, on extracted parasitics.
 Every run is listed in `runs/index.rst`.
 
 ## Targets and results
@@ -29,7 +32,7 @@ The table gives each target with the latest measured result and the run that gav
 | switch, sign-off | SIGNOFF PASS | OPEN; setup -90.1 ps (1,057 endpoints, TNS -21.34 ns), hold +2.1 ps (FF), 10 pins over the 320 ps slew limit (up to 591.1 ps), 1,995 router violations after its ECO stage; rebuilt with the ECO-stage fix: 0 router violations, routing passes, setup -83.5 ps (970 endpoints, TNS -19.53 ns), hold +0.5 ps, 8 pins over the slew limit (up to 625.2 ps), the other checks not run again | R23, R27 |
 | top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch | R23 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
-| ECO revision of the bank | signed off, at most 150 cells added and 300 moved | first pass: 250 cells added, 0 moved, 214 router violations; bench 12 of 12 runs on its RTL; timing, equivalence and sign-off not run | R28 |
+| ECO revision of the bank | signed off, at most 150 cells added and 300 moved | first pass: 250 cells added, 0 moved, 214 router violations; timing, equivalence and sign-off not run; bench 12 of 12 runs on the revised RTL (rule at W's registers), physical ECO not yet run on it | R28, R29 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s in both revisions | bench |
 | latency, uncontended lock | within 11 cycles port to port | 9 cycles | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
@@ -73,13 +76,24 @@ Open:
 - the top: hold -0.74 ps at FF in the shift mode at the AXI enable register; its new delay chain
   (R25) has not reached a final database
 - clock skew between the levels: the banks' registers are clocked about 190 ps before the
-  switch's at SS (R25), which the 50 ps of the budgets does not cover, and the hold side of the
-  partition budgets (specification, section 10.3) is not yet in the partitions' constraints
+  switch's at SS (R25), which the 50 ps of the budgets does not cover; the top's tree now delays
+  each partition's clock pin on its own to the latest partition's register arrival (commit
+  `5e0a4b6`, specification, section 8.6), not yet built
+- the hold side of the partition budgets (specification, section 10.3) is in the partitions'
+  constraints and sign-off configurations since commit `77a9dee`; no partition has been built
+  to a final database with it: in R29 the switch's hold repair added about 5,800 cells at the
+  global-route stage, its detailed route had not converged after 2 h 45 min (823 to 3,263
+  violations in its 16th to 18th iterations) and was stopped, and the bank's route stood at one
+  violation after 53 iterations. The bank's, switch's and top's figures above come from builds
+  with the earlier constraints
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
   clock-tree database (R27), but its detailed route has not been run twice from one database
-- the ECO revision: its patch adds 250 cells against the 150 limit and its route ends at 214
-  violations (R28); its timing, equivalence and sign-off, and the top's ECO revision, are not run
-- hand-off views of both revisions and release 1.0
+- the ECO revision: its RTL now applies the rule as one term at the W registers, so that the
+  patch reuses the base's way compares (commit `8a82b9b`; bench 12 of 12 runs, R29); the
+  physical ECO has not been run on it (R28's cone copy added 250 cells against the 150 limit),
+  and its timing, equivalence and sign-off, and the top's ECO revision, are not run
+- hand-off views of both revisions (`make handoff`, eco/top.mk, written but not yet run) and
+  release 1.0
 
 ## Use
 
@@ -93,9 +107,11 @@ platform under `$FLOW_HOME`, and rumur (Debian package) for the protocol models.
 | `make dir_bank-finish` | one level to GDS, stage by stage (likewise `dir_switch`, `dir_top`); a stage is redone only when its inputs' content changes |
 | `make eco-bench` | the ECO revision's RTL and bench from the patches in `eco/`, every bench run on it |
 | `make dir_bank_eco-finish` | the scripted functional ECO on the bank's routed database |
+| `make dir_top_eco-finish` | the top's ECO revision: the base top with the ECO bank's GDS and views |
+| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both revisions in `build/handoff` |
 | `make eco-count-selftest` | the ECO cell count's rejection of a database past the limits |
 | `make check-all` | four-state simulation, scan shift, flat timing, SLVT share and IR split |
 | `make model`, `make mutant-proofs` | the Murphi models, and the proofs of the two surviving mutants (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` and the own checks |
 
 `build/` holds every output and is never committed.
