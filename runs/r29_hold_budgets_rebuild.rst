@@ -108,8 +108,22 @@ bins of the row, are the likely cause; the congestion map of this database was n
 The ECO revision's RTL now forms the self-deadlock term once, after the hit select, and applies it
 at W's registers (commit ``8a82b9b``; specification, section 12.2). ``make eco-bench`` passed all
 12 runs on it, with 3.6004 G requests/s on the sustained workload, and ``make dir_bank_eco-synth``
-gave 16,660 cells against the base's 16,726 (the same settings). The physical ECO was not run,
-as it starts from the bank's final database.
+gave 16,660 cells against the base's 16,726 (the same settings). The physical ECO starts from the
+bank's final database, which this run did not reach. As a trial, its patch stage
+(flow/eco/patch.tcl, two threads) ran on a copy of this run's global-route database in the
+place of the final one, in a scratch folder, with an empty report of base violations::
+
+    eco: 10 endpoints changed, 0 registers added, 0 removed
+    eco: 945 nets in the old cones
+    eco: 13 cells added, 3 removed
+
+The changed registers are ``formed_opcode[1]``, ``formed_status[0..2]``, ``formed_valid``,
+``u_lookup.w_waiter_enable`` and ``u_lookup.w_way_enable[0..3]``; the 13 new gates (AND2, NAND2,
+OR2, AO21, AOI21, OA31) read the base's nets of equal function, and three old gates lost their
+loads. R28's cone copy of the earlier RTL form added 250 cells. The trial database has no
+detailed wires, so its route, timing, equivalence and cell count on a final database are still to
+be run; the count may differ there, since the ECO stage resizes and adds cells before the final
+database.
 
 4 Not run
 =========

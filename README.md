@@ -32,7 +32,7 @@ The table gives each target with the latest measured result and the run that gav
 | switch, sign-off | SIGNOFF PASS | OPEN; setup -90.1 ps (1,057 endpoints, TNS -21.34 ns), hold +2.1 ps (FF), 10 pins over the 320 ps slew limit (up to 591.1 ps), 1,995 router violations after its ECO stage; rebuilt with the ECO-stage fix: 0 router violations, routing passes, setup -83.5 ps (970 endpoints, TNS -19.53 ns), hold +0.5 ps, 8 pins over the slew limit (up to 625.2 ps), the other checks not run again | R23, R27 |
 | top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch | R23 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
-| ECO revision of the bank | signed off, at most 150 cells added and 300 moved | first pass: 250 cells added, 0 moved, 214 router violations; timing, equivalence and sign-off not run; bench 12 of 12 runs on the revised RTL (rule at W's registers), physical ECO not yet run on it | R28, R29 |
+| ECO revision of the bank | signed off, at most 150 cells added and 300 moved | first pass: 250 cells added, 0 moved, 214 router violations; timing, equivalence and sign-off not run; bench 12 of 12 runs on the revised RTL (rule at W's registers); its patch stage, tried on a global-route database in place of the final one: 13 cells added, 3 removed | R28, R29 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s in both revisions | bench |
 | latency, uncontended lock | within 11 cycles port to port | 9 cycles | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
@@ -89,8 +89,9 @@ Open:
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
   clock-tree database (R27), but its detailed route has not been run twice from one database
 - the ECO revision: its RTL now applies the rule as one term at the W registers, so that the
-  patch reuses the base's way compares (commit `8a82b9b`; bench 12 of 12 runs, R29); the
-  physical ECO has not been run on it (R28's cone copy added 250 cells against the 150 limit),
+  patch reuses the base's way compares (commit `8a82b9b`; bench 12 of 12 runs, R29); its patch
+  stage, tried on R29's global-route database, adds 13 cells and removes 3 (R28: 250 added); the
+  physical ECO has not been run on a final database,
   and its timing, equivalence and sign-off, and the top's ECO revision, are not run
 - hand-off views of both revisions (`make handoff`, eco/top.mk, written but not yet run) and
   release 1.0
