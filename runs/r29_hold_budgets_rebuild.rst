@@ -102,6 +102,53 @@ after 2 h 45 min at ten threads it stood in its 18th iteration, by count 56,622,
 within the session. The hold cells at the bank-facing edges, where R16 already found the densest
 bins of the row, are the likely cause; the congestion map of this database was not drawn.
 
+2.1 The same switch with the earlier constraints
+-----------------------------------------------
+
+To see what the budgets cost, the switch was built again from the same synthesis and floorplan
+(copied by content) to its global-route stage, at ten threads, in a scratch folder with the flow
+and constraints of commit ``1edbe28``, which give every port 0 as its minimum delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Zero minimum delays
+     - Hold budgets
+     - Difference
+   * - tree stage: hold buffers, cells
+     - 1,894; 54,951
+     - 2,298; 56,650
+     - +404; +1,699
+   * - tree stage: setup, hold
+     - +10.9 ps, +10.0 ps
+     - -11.6 ps, +10.0 ps
+     -
+   * - global route: hold before its repair
+     - -51.5 ps, 4,118 endpoints
+     - -81.2 ps, 4,164 endpoints
+     - -29.7 ps
+   * - global route: end of stage
+     - 59,591 cells, 40.0%; setup +10.1 ps, hold +10.0 ps
+     - 62,435 cells, 40.7%; setup +10.6 ps, hold -58.8 ps
+     - +2,844 cells; hold left unrepaired
+   * - global route: wire, overflow
+     - 1,215,151 um, 0
+     - 1,215,846 um, 0
+     -
+
+With zero minimum delays the stage repeats R22's and R23's figures (59,924 cells, 0 overflow) and
+closes hold with 2,367 hold buffers in four passes. With the budgets, the same registers start
+30 ps worse, the repair leaves -58.8 ps, and the stage ends with 2,844 cells more, most of them
+delay cells at the bank-facing edges, ahead of the route that did not converge. The bank-response
+input registers of the switch hang on gated branches that arrive late on the global router's
+wires (flow/dir_switch/hold.tcl), so each of their some 1,300 input bits needs about 80 ps of data
+delay at FF under the budget. The budget is the specification's; what it costs the switch is set
+by where those branches arrive, which is where the next build has to act (bring the input
+registers' branches to the mean, or early), not by a smaller budget. The detailed route of the
+zero-delay database was not run here.
+
 3 ECO revision
 ==============
 

@@ -84,8 +84,11 @@ Open:
   to a final database with it: in R29 the switch's hold repair added about 5,800 cells at the
   global-route stage, its detailed route had not converged after 2 h 45 min (823 to 3,263
   violations in its 16th to 18th iterations) and was stopped, and the bank's route stood at one
-  violation after 53 iterations. The bank's, switch's and top's figures above come from builds
-  with the earlier constraints
+  violation after 53 iterations. The same switch with zero minimum delays closes hold at global
+  route with 2,844 cells fewer (R29): its bank-response input registers hang on gated branches
+  that arrive late, and each of their some 1,300 input bits needs about 80 ps of delay under the
+  budget; the branches are to be brought to the mean. The bank's, switch's and top's figures
+  above come from builds with the earlier constraints
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
   clock-tree database (R27), but its detailed route has not been run twice from one database
 - the ECO revision: its RTL now applies the rule as one term at the W registers, so that the
