@@ -66,6 +66,11 @@ set hold_margin      10
 
 set signal_layers    M2-M6
 set clock_layers     M4-M6
+# R29's detailed route (hold budgets) stood at one violation from its 44th
+# iteration on and then spent 30 to 75 minutes on each stubborn-tile
+# iteration without change; the route ends after the 43rd (about 103
+# minutes in R29) and the ECO stage's incremental route takes what is left.
+set route_end_iter   43
 
 # ----------------------------------------------------------------------------
 # Finish
