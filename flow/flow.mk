@@ -81,7 +81,7 @@ cts_script = $(firstword $(wildcard flow/$(1)/cts.tcl) $(LIB)/cts.tcl)
 
 $(BUILD)/%/cts.inputs: $(BUILD)/%/3_place.odb $$(call cts_script,$$*) $(LIB)/gate_balance.tcl \
                        $(LIB)/hold.tcl $(LIB)/hold_split.tcl \
-                       $(OPEN_INPUTS) \
+                       $(OPEN_INPUTS) $$(wildcard flow/$$*/hold.tcl) \
                        constraints/%_func.sdc FORCE
 	$(hash_inputs)
 

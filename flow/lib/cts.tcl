@@ -106,11 +106,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold with the slow corner's setup kept (hold.tcl). The switch's clock gates
-# spread its flops' arrivals, so its port registers take more hold buffers
-# than the default cap of a fifth of the cells allows.
-source flow/lib/hold.tcl
-repair_hold $hold_margin
+# Hold with the slow corner's setup kept (hold.tcl), or the level's own
+# repair where it has one, as at the global-route stage. The switch's clock
+# gates spread its flops' arrivals, so its port registers take more hold
+# buffers than the default cap of a fifth of the cells allows, and its own
+# repair lets delay cells in wherever setup keeps 100 ps: with the generic
+# repair here, its input registers got about 1,000 buffers of 11 ps each
+# ahead of their delay cells (R29).
+if {[file exists flow/$::env(LEVEL)/hold.tcl]} {
+  source flow/$::env(LEVEL)/hold.tcl
+  repair_top_hold $hold_margin
+} else {
+  source flow/lib/hold.tcl
+  repair_hold $hold_margin
+}
 detailed_placement
 check_placement
 global_connect
