@@ -271,6 +271,70 @@ puts "eco: [dict size $cut] nets cut on a pin routed again"
 puts $channel "nets cut on a pin routed again [dict size $cut]"
 set changed [dict merge $changed $cut]
 
+# A route stage that ended after a set number of iterations (route_end_iter)
+# may leave violations; the nets that its report names are routed again
+# too. Where a violation is a short with a supply net, the supply's shape
+# there (a via stack's landing pad on the grid's rails) gets a routing
+# obstruction on that layer, 0.1 um round the violation, for this route
+# alone: the bank's route ended at one short between a signal net and a
+# VDD pad on M3, and the incremental route, with that net's wires taken
+# off and the pad as it is, drew the same wire again and kept the short
+# through its 43 iterations (R30).
+set route_report $build/reports/route_drc.rpt
+if {![file exists $route_report]} {
+  error "eco: the route stage's report $route_report is missing"
+}
+set report [open $route_report]
+set reported 0
+set supply_shorts {}
+set sources {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: $route_report names [string range $source 4 end], which the database lacks"
+      }
+      if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+      dict set changed [$net getName] $net
+      incr reported
+    }
+    continue
+  }
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+         $line -> x0 y0 x1 y1 layer_name]} {
+    set supply 0
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net isSpecial]} { set supply 1 }
+    }
+    if {$supply} {
+      lappend supply_shorts [list $layer_name $x0 $y0 $x1 $y1]
+    }
+  }
+}
+close $report
+puts "eco: $reported nets named in the route stage's report routed again"
+puts $channel "nets named in the route report routed again $reported"
+
+set obstructions {}
+set dbu [$block getDefUnits]
+foreach short $supply_shorts {
+  lassign $short layer_name x0 y0 x1 y1
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "eco: $route_report names layer $layer_name, which the technology lacks"
+  }
+  lappend obstructions [odb::dbObstruction_create $block $layer \
+    [expr {round(($x0 - 0.1) * $dbu)}] [expr {round(($y0 - 0.1) * $dbu)}] \
+    [expr {round(($x1 + 0.1) * $dbu)}] [expr {round(($y1 + 0.1) * $dbu)}]]
+  puts "eco: obstruction on $layer_name round a short with a supply at ($x0, $y0)"
+}
+puts $channel "obstructions round shorts with a supply [llength $obstructions]"
+
 destroy_wires $changed
 puts "eco: [dict size $changed] nets to route again"
 puts $channel "nets routed again [dict size $changed]"
@@ -342,6 +406,9 @@ close $report
 puts "eco: $violations router violations"
 puts $channel "router violations $violations"
 
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 global_connect
 write_db $build/5_2_eco.odb
 
