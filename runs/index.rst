@@ -567,3 +567,5 @@ The records below give the cause and the fix of each run that decided something.
      - `ECO revision of the bank, first pass <r28_eco_revision_first_pass.rst>`__
    * - R29
      - `Rebuild with the partition hold budgets, stopped in routing <r29_hold_budgets_rebuild.rst>`__
+   * - R30
+     - `Switch input delay cells at their flops, the bank's bounded route <r30_switch_input_delay_cells.rst>`__

@@ -10,17 +10,15 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 ![dir_top routed, banks north and south of the switch row](runs/dir_top_small.png)
 
-The design is **not signed off**. The bank is SIGNOFF PASS, the switch and the top are SIGNOFF
-OPEN, and every miss stands in `signoff/pending`. The bank's figures come from run R27 (the flow of
-commit `7fe7167`). The switch's come from R27 where the table says so and otherwise from R23 (the
-flow of commit `3da0957`), and the top's from R23 (the flow of commit `2e22329`, recorded at commit
-`fddea00`). Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
+The design is **not signed off**. No level is SIGNOFF PASS on the current constraints, and every
+miss stands in `signoff/pending`. The bank and the switch come from run R30 (the flows of commits
+`a38007a` and `50a9682`, with the partition hold budgets): the bank's sign-off fails only on
+scan-enable slew, the switch is OPEN on setup and slew. The top's figures come from R23 (the flow
+of commit `2e22329`, recorded at commit `fddea00`), on partitions built with the earlier
+constraints. Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
 attempts from R26 (the flow of `4134092` with the attempts' changes) and the ECO revision from R28
-(commit `c0c23f1`); its bench on the revised RTL from R29 (commit `8a82b9b`). R29 (the flow of
-commit `8fe9a0b`, with the partition hold budgets) rebuilt the bank and the switch up to their
-detailed routes and reached no final database, so no figure of the table comes from it but where
-the table says so. Timing is at SS with 5% OCV and the uncertainties, on extracted parasitics.
-Every run is listed in `runs/index.rst`.
+(commit `c0c23f1`); its bench on the revised RTL from R29 (commit `8a82b9b`). Timing is at SS with
+5% OCV and the uncertainties, on extracted parasitics. Every run is listed in `runs/index.rst`.
 
 ## Targets and results
 
@@ -28,8 +26,8 @@ The table gives each target with the latest measured result and the run that gav
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| bank, sign-off | SIGNOFF PASS | PASS; setup +44.9 ps (SS), hold +6.0 ps (FF); 0 router violations after its ECO stage (R23: 275) | R27 |
-| switch, sign-off | SIGNOFF PASS | OPEN; setup -90.1 ps (1,057 endpoints, TNS -21.34 ns), hold +2.1 ps (FF), 10 pins over the 320 ps slew limit (up to 591.1 ps), 1,995 router violations after its ECO stage; rebuilt with the ECO-stage fix: 0 router violations, routing passes, setup -83.5 ps (970 endpoints, TNS -19.53 ns), hold +0.5 ps, 8 pins over the slew limit (up to 625.2 ps), the other checks not run again | R23, R27 |
+| bank, sign-off | SIGNOFF PASS | FAIL on electrical: 36 scan-enable pins over the 320 ps slew limit (up to 363.8 ps at SS); setup +32.6 ps (SS), hold +6.0 ps (FF), 0 router violations after its ECO stage, LVS and DRC pass (R27, earlier constraints: PASS) | R30 |
+| switch, sign-off | SIGNOFF PASS | OPEN; setup -82.6 ps (568 endpoints, TNS -12.35 ns), hold +4.5 ps (FF), 20 pins over the 320 ps slew limit (up to 395.2 ps at SS), 0 router violations after its ECO stage; LVS, DRC, IR pass | R30 |
 | top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch | R23 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | first pass: 250 cells added, 0 moved, 214 router violations; timing, equivalence and sign-off not run; bench 12 of 12 runs on the revised RTL (rule at W's registers); its patch stage, tried on a global-route database in place of the final one: 13 cells added, 3 removed | R28, R29 |
@@ -61,7 +59,7 @@ Closed:
   reference model; coverage and mutants in CI, and both surviving mutants proved to change no
   port (`make mutant-proofs`)
 - the Tcl flow to GDS at every level, with scan, power grid, clock trees and a scripted ECO stage
-- the bank signed off with 0 router violations (R27); the top's clocks, electrical checks,
+- the bank signed off with 0 router violations on the earlier constraints (R27); the top's clocks, electrical checks,
   structure and IR signed off (R23)
 - the ECO stage's stop on a pin without access point (DRT-1231), found to come from wire cut
   points on flop pins and fixed in the flow (R27)
@@ -80,15 +78,13 @@ Open:
   each partition's clock pin on its own to the latest partition's register arrival (commit
   `5e0a4b6`, specification, section 8.6), not yet built
 - the hold side of the partition budgets (specification, section 10.3) is in the partitions'
-  constraints and sign-off configurations since commit `77a9dee`; no partition has been built
-  to a final database with it: in R29 the switch's hold repair added about 5,800 cells at the
-  global-route stage, its detailed route had not converged after 2 h 45 min (823 to 3,263
-  violations in its 16th to 18th iterations) and was stopped, and the bank's route stood at one
-  violation after 53 iterations. The same switch with zero minimum delays closes hold at global
-  route with 2,844 cells fewer (R29): its bank-response input registers hang on gated branches
-  that arrive late, and each of their some 1,300 input bits needs about 80 ps of delay under the
-  budget; the branches are to be brought to the mean. The bank's, switch's and top's figures
-  above come from builds with the earlier constraints
+  constraints since commit `77a9dee`. R30 built both partitions with it to final databases: the
+  switch's input delay cells now stand at their flops (R29's stood at the ports, where the
+  global-route repair split their wires and hold repair added buffer chains), and its route
+  reached 0 violations; the bank's fails sign-off on scan-enable slew (its global-route stage
+  repairs slew with scan_en held). The top and flat timing have not been rebuilt on them
+- the ECO revision on the new bank final: not run (R30 stopped its patch stage when the final
+  was replaced)
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
   clock-tree database (R27), but its detailed route has not been run twice from one database
 - the ECO revision: its RTL now applies the rule as one term at the W registers, so that the
