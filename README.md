@@ -66,9 +66,9 @@ Closed:
 - the ECO revision's rule, reference model, bench (`make eco-bench`), and the physical ECO's stages with their cell count (`scripts/eco_count`)
 
 Open:
-- the switch: setup -83.5 ps and slew (8 pins, up to 625.2 ps) on crossbar nets that the router
-  takes round their span; its ECO stage now routes to 0 violations (R27), and its full sign-off
-  has not been run again on that database
+- the switch: setup -82.6 ps (568 endpoints) and slew (20 pins, up to 395.2 ps) on crossbar
+  nets that the router takes round their span; 0 router violations after its ECO stage (R30)
+- the bank: scan-enable slew (36 pins, up to 363.8 ps at SS, R30)
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
 - the top: hold -0.74 ps at FF in the shift mode at the AXI enable register; its new delay chain
@@ -83,15 +83,14 @@ Open:
   global-route repair split their wires and hold repair added buffer chains), and its route
   reached 0 violations; the bank's fails sign-off on scan-enable slew (its global-route stage
   repairs slew with scan_en held). The top and flat timing have not been rebuilt on them
-- the ECO revision on the new bank final: not run (R30 stopped its patch stage when the final
-  was replaced)
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
-  clock-tree database (R27), but its detailed route has not been run twice from one database
+  clock-tree database (R27), and the bank's place and tree stages repeated byte for byte (R30),
+  but no detailed route has been run twice from one database
 - the ECO revision: its RTL now applies the rule as one term at the W registers, so that the
   patch reuses the base's way compares (commit `8a82b9b`; bench 12 of 12 runs, R29); its patch
-  stage, tried on R29's global-route database, adds 13 cells and removes 3 (R28: 250 added); the
-  physical ECO has not been run on a final database,
-  and its timing, equivalence and sign-off, and the top's ECO revision, are not run
+  stage adds 13 cells and removes 3 (R28: 250 added), on R29's global-route database and on a
+  bank final of R30 that was then replaced; its route, timing, equivalence and sign-off on the
+  current final, and the top's ECO revision, are not run
 - hand-off views of both revisions (`make handoff`, eco/top.mk, written but not yet run) and
   release 1.0
 
