@@ -72,6 +72,13 @@ set clock_layers     M4-M6
 # minutes in R29) and the ECO stage's incremental route takes what is left.
 set route_end_iter   43
 
+# Slew and capacitance are repaired on the global router's wires with 30% to
+# spare and scan_en free (flow/lib/grt.tcl), as on the switch. Without it the
+# scan-enable nets, constant in the functional mode, went unrepaired there, and
+# 36 scan-enable pins of the queue's request entries read up to 363.8 ps at SS
+# after the route (run R30).
+set grt_slew_margin  30
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
