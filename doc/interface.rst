@@ -837,11 +837,13 @@ can be spent in the cycle in which it is registered.
 -------------------
 
 A line won by the write-back output in cycle c is sent to the top's write-back stage in cycles
-c + 1 and c + 2. The stage holds WB_STAGE_DEPTH (4) beats in order, and a beat that finds it empty
+c + 1 and c + 2. The stage holds WB_STAGE_DEPTH (5) beats in order, and a beat that finds it empty
 is on the wb ports in the cycle after it arrives, c + 2 for the first beat. The stage returns a
-credit for every accepted beat in the cycle after its acceptance, and 4 credits, one a cycle, after
-a core reset. The done of a line reaches its bank's I stage four cycles after the cycle in which
-its last beat is accepted.
+credit for every accepted beat in the cycle after its acceptance, and 5 credits, one a cycle, after
+a core reset. The switch registers each credit and can spend it in the cycle in which it is
+registered. A line's two credits can therefore be spent again in c + 4 and c + 5 when its beats
+are accepted at once, and with wb_ready high the channel carries one beat a cycle. The done of a
+line reaches its bank's I stage four cycles after the cycle in which its last beat is accepted.
 
 7 Write-back channel
 ====================

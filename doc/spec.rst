@@ -369,10 +369,12 @@ agent grant outputs are registered in the switch and go straight to the ports.
 -------------------
 
 The write-back output sends a line's two beats in consecutive cycles to the top's write-back stage,
-which holds WB_STAGE_DEPTH (4) beats and drives the write-back ports from its output register. The stage
+which holds WB_STAGE_DEPTH (5) beats and drives the write-back ports from its output register. The stage
 returns a credit for each beat that the home agent accepts and a done pulse for each last beat. The
 switch keeps the bank and line address of every line sent, in order, and on each done sends that
-bank a write-back done, which enters the bank's pipeline as an internal request.
+bank a write-back done, which enters the bank's pipeline as an internal request. Its record holds
+(WB_STAGE_DEPTH + 1) / 2 = 3 lines, since a line whose beat 0 has returned its credit still holds
+the credit of beat 1 and awaits its done.
 
 5.5 Link status and conflict counter
 ------------------------------------
@@ -1097,13 +1099,14 @@ to the first cycle in which it can be spent again. The loops are listed below.
      - 6
      - one line every two cycles
    * - top write-back stage (WB_STAGE_DEPTH)
-     - 4
-     - 4
+     - 4 (beat 0), 5 (beat 1)
+     - 5
      - one beat a cycle
    * - agent grant buffer
-     - 3 plus the agent's own delay
+     - 3 (header and flit 0), 4 (flit 1), plus the agent's own delay
      - up to 31, at least 1 header and 2 data
-     - set by the agent, 4 or more for full rate
+     - set by the agent: 2 header and 4 data for one line every two cycles, 5 data with a cycle of
+       the agent's own
 
 The request loop of an agent runs through the ingress register, a cycle in which the header leaves,
 the registered credit and the agent's sampling edge. A release waits one cycle more for its second
@@ -1119,6 +1122,13 @@ A line spends two response credits when the bank's response engine takes it. Its
 bank's outputs two and three cycles later and in the switch's buffer one cycle after that. They
 leave at once when their output is free, and their credits can be spent five and six cycles after
 the line was taken. Lines every two cycles therefore spend 6 credits before the first returns.
+
+A line spends two write-back stage credits when it wins the write-back output in cycle c. Its
+beats are on the write-back ports in c + 2 and c + 3, the stage registers each credit after its
+beat is accepted, and the switch registers it again, so the credits can be spent in c + 4 and
+c + 5. A line every two cycles therefore holds 5 credits. A grant buffer's loop has the same
+shape: a line spends both data credits when it wins its output, and its flit 1 returns a credit a
+cycle after flit 0.
 
 10.5 Queues
 -----------

@@ -34,7 +34,7 @@ package dir_pkg;
   localparam int DONE_QUEUE_DEPTH = 4;
   localparam int INGRESS_DEPTH    = 4;
   localparam int RSP_BUFFER_DEPTH = 6;
-  localparam int WB_STAGE_DEPTH   = 4;
+  localparam int WB_STAGE_DEPTH   = 5;
   localparam int CREDIT_W         = 5;
 
   localparam int BANK_CHAINS      = 4;

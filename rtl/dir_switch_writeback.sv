@@ -32,8 +32,9 @@ module dir_switch_writeback
   localparam int STAGE_COUNT_W = $clog2(WB_STAGE_DEPTH + 1);
 
   // A line is sent only with two stage credits, and the top returns the last
-  // beat's credit with its done, so no more lines than this await their done.
-  localparam int RECORD_DEPTH  = WB_STAGE_DEPTH / 2;
+  // beat's credit with its done. A line whose first beat has returned its
+  // credit still holds one, so no more lines than this await their done.
+  localparam int RECORD_DEPTH  = (WB_STAGE_DEPTH + 1) / 2;
   localparam int RECORD_W      = NUM_BANKS + LINE_ADDR_W;
 
   // ----------------------------------------------------------------------------

@@ -548,6 +548,7 @@ module dir_tb;
   longint       wb_discarded;
   longint       wb_last_cycle;
   longint       wb_first_cycle;
+  longint       wb_beat_cycles    [$];
   addr_t        wb_order          [$];
 
   // counts by bank, for the status counters
@@ -1326,6 +1327,7 @@ module dir_tb;
     // beats
     accepted = (dut_wb_valid === 1'b1) && ready;
     if (accepted) begin
+      wb_beat_cycles.push_back(cycle);
       if (!wb_partial) begin
         if (dut_wb_last === 1'b1) begin
           fail($sformatf("write-back of line %h has a single beat", dut_wb_addr));
@@ -3505,6 +3507,57 @@ module dir_tb;
 
   // The write-back at the head of a full response queue waits for the count of lines awaiting
   // their done. The dones must lower it as they arrive, because Q issues nothing meanwhile.
+  // Each agent releases twelve lines of its own bank, one every two cycles, so that the four
+  // banks' lines queue for the write-back output. With wb_ready high the channel carries one
+  // beat in every cycle until the last line has left (specification, section 7.2).
+  task automatic writeback_rate();
+    localparam int LINES_EACH = 12;
+    localparam int BEATS      = 2 * NUM_AGENTS * LINES_EACH;
+    addr_t  held [NUM_AGENTS][$];
+    int     ids  [$];
+    int     from;
+    int     mark;
+    longint start;
+    longint span;
+    mark = failures;
+    for (int port = 0; port < NUM_AGENTS; port++) begin
+      for (int index = 0; index < LINES_EACH; index++) begin
+        held[port].push_back(make_addr(port, 20 + index, 300 + 16 * port + index));
+        ids.push_back(lock(port, held[port][index]));
+      end
+    end
+    wait_answers(ids);
+    foreach (ids[index]) begin
+      expect_grant(ids[index], 1'b0);
+    end
+    wb_mode = READY_ALWAYS;
+    wait_cycles(10);
+    from  = wb_beat_cycles.size();
+    start = cycle + 4;
+    for (int index = 0; index < LINES_EACH; index++) begin
+      for (int port = 0; port < NUM_AGENTS; port++) begin
+        void'(release_line(port, held[port][index], 0, 0, start + 2 * index));
+      end
+    end
+    for (int port = 0; port < NUM_AGENTS; port++) begin
+      foreach (held[port][index]) begin
+        wait_home(held[port][index]);
+      end
+    end
+    if (wb_beat_cycles.size() != from + BEATS) begin
+      fail($sformatf("writeback_rate: %0d beats taken for %0d lines, expected %0d",
+                     wb_beat_cycles.size() - from, NUM_AGENTS * LINES_EACH, BEATS));
+    end else begin
+      span = wb_beat_cycles[from + BEATS - 1] - wb_beat_cycles[from] + 1;
+      if (span != BEATS) begin
+        fail($sformatf("writeback_rate: %0d beats in %0d cycles with wb_ready high, expected one a cycle",
+                       BEATS, span));
+      end
+    end
+    drain();
+    case_end("writeback_rate", mark);
+  endtask
+
   task automatic writeback_limit_drain();
     addr_t released [$];
     int    ids      [$];
@@ -3734,6 +3787,7 @@ module dir_tb;
     drain();
 
     release_again_in_writeback();
+    writeback_rate();
     writeback_limit_drain();
     done_queue_full();
     writeback_counter_carry();
@@ -4203,6 +4257,7 @@ module dir_tb;
     wb_lines           = 0;
     wb_discarded       = 0;
     wb_last_cycle      = -1;
+    wb_beat_cycles.delete();
     counting           = 1'b0;
     zero_bench_counts();
     for (int port = 0; port < NUM_AGENTS; port++) begin
