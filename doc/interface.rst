@@ -869,7 +869,7 @@ section 5.1).
 axi_clk is core_clk gated to every second cycle. axi_clken must be high in every core cycle that
 begins at one of the hub's AXI edges and low in the others. The block then clocks its AXI logic on
 exactly those edges. An AXI cycle is the period after one of these edges, and the AXI outputs
-change only on them.
+change only on them, except that bvalid and rvalid fall when axi_rst_n falls (section 10.2).
 
 8.2 Access rules
 ----------------
@@ -999,8 +999,10 @@ held off only while the core logic is in reset, so software can watch STATUS dur
 --------------
 
 The AXI logic takes its reset values at the third axi_clk edge after axi_rst_n falls and leaves
-reset after the fourth axi_clk edge at which the port is high. axi_rst_n must stay low for at least
-two axi_clk cycles. The hub resets its AXI master with it.
+reset after the fourth axi_clk edge at which the port is high. bvalid and rvalid fall when
+axi_rst_n falls and stay low until the slave has a new response, so neither is high at an edge at
+which the port is low, and a response that was waiting is dropped. axi_rst_n must stay low for at
+least two axi_clk cycles. The hub resets its AXI master with it.
 
 10.3 Pass-through reset
 -----------------------

@@ -263,7 +263,9 @@ core_rst_n and axi_rst_n are asserted asynchronously at their ports. Each passes
 when the port falls and release on clock edges. Two plain flops follow, so that the logic sees the
 assertion on a clock edge as well and the reset is an ordinary timed path into every register. The
 fourth flop drives the partitions' core_rst_n and the top's logic. scan_mode holds the output
-inactive, so that shift is never interrupted.
+inactive, so that shift is never interrupted. The AXI slave's bvalid and rvalid are gated with the
+second flop of the AXI synchronizer, so that both fall when axi_rst_n falls, as the AXI protocol
+asks of a slave in reset, and stay low until the registers behind them have been reset.
 
 The logic uses synchronous resets, because no ASAP7 scan flop has an asynchronous one, and only
 control state is reset. The edges at which the logic enters and leaves reset, and the shortest
@@ -300,8 +302,9 @@ A reset of one domain alone has the effects listed below. Nothing else changes.
        banks have finished. AXI accesses are held off while the core logic is in reset. The
        pass-through and the AXI slave are not touched.
    * - axi_rst_n
-     - The AXI slave returns to idle and abandons an access in progress. The registers, which
-       live in the core domain, keep their values, and directory traffic continues.
+     - The AXI slave returns to idle and abandons an access in progress. bvalid and rvalid fall
+       at once, and a waiting response is dropped. The registers, which live in the core domain,
+       keep their values, and directory traffic continues.
    * - pt_rst_n
      - The two pass-through valid bits clear. The data bits and everything else keep running.
 

@@ -56,7 +56,8 @@ module dir_release_path
     .async_rst_n (core_rst_n),
     .scan_mode   (1'b0),
     .sync_rst_n  (core_reset_n),
-    .early_rst_n (core_reset_early_n)
+    .early_rst_n (core_reset_early_n),
+    .clear_n     ()
   );
 
   always_ff @(posedge core_clk) begin

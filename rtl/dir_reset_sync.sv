@@ -7,7 +7,8 @@ module dir_reset_sync (
   input  logic async_rst_n,
   input  logic scan_mode,
   output logic sync_rst_n,
-  output logic early_rst_n
+  output logic early_rst_n,
+  output logic clear_n
 );
 
   logic meta_n;
@@ -37,5 +38,9 @@ module dir_reset_sync (
   // One cycle ahead of sync_rst_n, so that a register loaded from it holds the
   // reset that the logic sees in the same cycle.
   assign early_rst_n = hold_n | scan_mode;
+
+  // Low from the moment the port falls until the second clock edge after its
+  // release, for outputs that a reset must take low at once.
+  assign clear_n = sync_n | scan_mode;
 
 endmodule

@@ -117,6 +117,7 @@ module dir_top
   logic                                 core_reset_early_n;
   logic                                 axi_reset_n;
   logic                                 axi_reset_early_n;
+  logic                                 axi_clear_n;
   logic                                 axi_clken_q;
   logic                                 axi_clk;
 
@@ -245,7 +246,8 @@ module dir_top
     .async_rst_n (core_rst_n),
     .scan_mode   (scan_mode),
     .sync_rst_n  (core_reset_n),
-    .early_rst_n (core_reset_early_n)
+    .early_rst_n (core_reset_early_n),
+    .clear_n     ()
   );
 
   dir_reset_sync u_axi_reset_sync (
@@ -253,7 +255,8 @@ module dir_top
     .async_rst_n (axi_rst_n),
     .scan_mode   (scan_mode),
     .sync_rst_n  (axi_reset_n),
-    .early_rst_n (axi_reset_early_n)
+    .early_rst_n (axi_reset_early_n),
+    .clear_n     (axi_clear_n)
   );
 
   // ----------------------------------------------------------------------------
@@ -281,6 +284,7 @@ module dir_top
     .axi_clk            (axi_clk),
     .axi_reset_n        (axi_reset_n),
     .axi_reset_early_n  (axi_reset_early_n),
+    .axi_clear_n        (axi_clear_n),
     .core_reset_early_n (core_reset_early_n),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),

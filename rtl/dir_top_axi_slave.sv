@@ -8,6 +8,7 @@ module dir_top_axi_slave
   input  logic                    axi_clk,
   input  logic                    axi_reset_n,
   input  logic                    axi_reset_early_n,
+  input  logic                    axi_clear_n,
   input  logic                    core_reset_early_n,
 
   // AXI4-Lite
@@ -44,6 +45,8 @@ module dir_top_axi_slave
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic access_enable;
+  logic bvalid_q;
+  logic rvalid_q;
   logic address_held;
   logic data_held;
   logic address_accept;
@@ -61,9 +64,9 @@ module dir_top_axi_slave
     access_enable <= axi_reset_early_n & core_reset_early_n;
   end
 
-  assign axi_awready = access_enable & ~address_held & ~axi_bvalid;
-  assign axi_wready  = access_enable & ~data_held & ~axi_bvalid;
-  assign axi_arready = access_enable & ~axi_rvalid;
+  assign axi_awready = access_enable & ~address_held & ~bvalid_q;
+  assign axi_wready  = access_enable & ~data_held & ~bvalid_q;
+  assign axi_arready = access_enable & ~rvalid_q;
 
   assign address_accept = axi_awvalid & axi_awready;
   assign data_accept    = axi_wvalid & axi_wready;
@@ -106,18 +109,30 @@ module dir_top_axi_slave
   assign write_enable = address_held & data_held & axi_reset_n;
 
   // ----------------------------------------------------------------------------
+  // Response valids
+  // ----------------------------------------------------------------------------
+
+  // A slave drives BVALID and RVALID low during reset (AMBA AXI, section
+  // A3.1.2). The synchronizer's asynchronously cleared stage takes both low
+  // when axi_rst_n falls, ahead of the registers' own reset, and holds them low
+  // until its second edge after the release, by which the registers are
+  // cleared. A response ends only when its valid was on the port.
+  assign axi_bvalid = bvalid_q & axi_clear_n;
+  assign axi_rvalid = rvalid_q & axi_clear_n;
+
+  // ----------------------------------------------------------------------------
   // Write response
   // ----------------------------------------------------------------------------
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
-      axi_bvalid <= 1'b0;
-      axi_bresp  <= RESP_OKAY;
+      bvalid_q  <= 1'b0;
+      axi_bresp <= RESP_OKAY;
     end else if (write_enable) begin
-      axi_bvalid <= 1'b1;
-      axi_bresp  <= write_error ? RESP_SLVERR : RESP_OKAY;
-    end else if (axi_bready) begin
-      axi_bvalid <= 1'b0;
+      bvalid_q  <= 1'b1;
+      axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+    end else if (axi_bready & axi_bvalid) begin
+      bvalid_q  <= 1'b0;
     end
   end
 
@@ -129,13 +144,13 @@ module dir_top_axi_slave
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
-      axi_rvalid <= 1'b0;
-      axi_rresp  <= RESP_OKAY;
+      rvalid_q  <= 1'b0;
+      axi_rresp <= RESP_OKAY;
     end else if (read_accept) begin
-      axi_rvalid <= 1'b1;
-      axi_rresp  <= read_error ? RESP_SLVERR : RESP_OKAY;
-    end else if (axi_rready) begin
-      axi_rvalid <= 1'b0;
+      rvalid_q  <= 1'b1;
+      axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+    end else if (axi_rready & axi_rvalid) begin
+      rvalid_q  <= 1'b0;
     end
   end
 

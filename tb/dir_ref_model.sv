@@ -249,6 +249,8 @@ module dir_ref_model
   logic axi_hold_n;
   logic axi_stage_n;
   logic axi_clken_q;
+  logic axi_bvalid_q;
+  logic axi_rvalid_q;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -1333,7 +1335,7 @@ module dir_ref_model
         bresp_q            = register_mapped(address) ? 2'b00 : 2'b10;
         write_address_held = 1'b0;
         write_data_held    = 1'b0;
-      end else if (bvalid_q && axi_bready) begin
+      end else if (bvalid_q && axi_sync_n && axi_bready) begin
         bvalid_q = 1'b0;
       end
       if (awready_q && axi_awvalid) begin
@@ -1348,7 +1350,7 @@ module dir_ref_model
 
       // Read: rdata holds the register as it was before the edge that accepts the address,
       // and arready stays low until the data is taken.
-      if (rvalid_q && axi_rready) begin
+      if (rvalid_q && axi_sync_n && axi_rready) begin
         rvalid_q = 1'b0;
       end
       if (arready_q && axi_arvalid) begin
@@ -1491,6 +1493,11 @@ module dir_ref_model
     write_strobe   = '0;
   end
 
+  // The valids fall with axi_rst_n, through the synchronizer's asynchronously cleared stage,
+  // and a response ends only at an edge at which its valid was on the port.
+  assign axi_bvalid = axi_bvalid_q & axi_sync_n;
+  assign axi_rvalid = axi_rvalid_q & axi_sync_n;
+
   always @(posedge core_clk) begin
     core_cycle(!core_stage_n, !core_state_n, axi_clken_q);
 
@@ -1537,10 +1544,10 @@ module dir_ref_model
     // AXI4-Lite
     axi_awready         <= awready_q;
     axi_wready          <= wready_q;
-    axi_bvalid          <= bvalid_q;
+    axi_bvalid_q        <= bvalid_q;
     axi_bresp           <= bresp_q;
     axi_arready         <= arready_q;
-    axi_rvalid          <= rvalid_q;
+    axi_rvalid_q        <= rvalid_q;
     axi_rdata           <= rdata_q;
     axi_rresp           <= rresp_q;
   end

@@ -470,6 +470,7 @@ module dir_tb;
   // resets
   int           core_reset_hold;
   int           axi_reset_hold;
+  bit           axi_ready_in_reset;
   int           pt_reset_hold;
   longint       core_release_cycle;
   longint       core_low_cycle;
@@ -1369,10 +1370,19 @@ module dir_tb;
   assign dut_axi_outputs = {dut_axi_awready, dut_axi_wready, dut_axi_bvalid, dut_axi_bresp,
                             dut_axi_arready, dut_axi_rvalid, dut_axi_rdata, dut_axi_rresp};
 
+  // Between AXI edges only an AXI reset may change the outputs, and only by taking the
+  // valids low (AMBA AXI, section A3.1.2).
+  logic [AXI_OUT_W-1:0] axi_outputs_held;
+
   always @(dut_axi_outputs) begin
-    if (axi_edge_check && $realtime != hub_edge_time) begin
+    if (axi_edge_check && $realtime != hub_edge_time &&
+        !(!axi_rst_n && dut_axi_bvalid !== 1'b1 && dut_axi_rvalid !== 1'b1 &&
+          {dut_axi_awready, dut_axi_wready, dut_axi_bresp, dut_axi_arready, dut_axi_rdata, dut_axi_rresp} ===
+          {axi_outputs_held[AXI_OUT_W-1 -: 2], axi_outputs_held[AXI_OUT_W-4 -: 3],
+           axi_outputs_held[AXI_DATA_W+1:0]})) begin
       fail($sformatf("AXI outputs changed at %0.3f ns, between the hub's AXI edges", $realtime));
     end
+    axi_outputs_held = dut_axi_outputs;
   end
 
   longint axi_release_cycle;
@@ -1421,6 +1431,21 @@ module dir_tb;
     ar_done    = !in_reset && axi_arvalid && dut_axi_arready === 1'b1;
     r_done     = !in_reset && axi_rready && dut_axi_rvalid === 1'b1;
 
+    // no response is offered at an edge in an AXI reset, nor for an access that the master
+    // does not have (AMBA AXI, section A3.1.2)
+    if (axi_edge_check && in_reset && (dut_axi_bvalid === 1'b1 || dut_axi_rvalid === 1'b1)) begin
+      fail($sformatf("axi_bvalid %b, axi_rvalid %b at an AXI edge with axi_rst_n low", dut_axi_bvalid,
+                     dut_axi_rvalid));
+    end
+    if (axi_edge_check && !in_reset) begin
+      if (dut_axi_bvalid === 1'b1 && !(axw_active && !aw_pending && !w_pending)) begin
+        fail("axi_bvalid with no write awaiting its response");
+      end
+      if (dut_axi_rvalid === 1'b1 && !(axr_active && !ar_pending)) begin
+        fail("axi_rvalid with no read awaiting its data");
+      end
+    end
+
     // slave responses hold until taken
     if (axi_settled() && axi_edge_check) begin
       if (b_seen && (dut_axi_bvalid !== 1'b1 || dut_axi_bresp !== b_seen_resp)) begin
@@ -1428,12 +1453,6 @@ module dir_tb;
       end
       if (r_seen && (dut_axi_rvalid !== 1'b1 || dut_axi_rdata !== r_seen_data || dut_axi_rresp !== r_seen_resp)) begin
         fail("axi_rvalid, axi_rdata or axi_rresp changed before axi_rready");
-      end
-      if (dut_axi_bvalid === 1'b1 && !(axw_active && !aw_pending && !w_pending)) begin
-        fail("axi_bvalid with no write awaiting its response");
-      end
-      if (dut_axi_rvalid === 1'b1 && !(axr_active && !ar_pending)) begin
-        fail("axi_rvalid with no read awaiting its data");
       end
     end
     b_seen      = (dut_axi_bvalid === 1'b1) && !b_done;
@@ -1490,9 +1509,9 @@ module dir_tb;
       r_seen       = 1'b0;
       next_awvalid = 1'b0;
       next_wvalid  = 1'b0;
-      next_bready  = 1'b0;
+      next_bready  = axi_ready_in_reset;
       next_arvalid = 1'b0;
-      next_rready  = 1'b0;
+      next_rready  = axi_ready_in_reset;
       return;
     end
 
@@ -1515,13 +1534,13 @@ module dir_tb;
     // drive for the next AXI cycle
     next_awvalid = axw_active && aw_pending && aw_wait == 0;
     next_wvalid  = axw_active && w_pending && w_wait == 0;
-    next_bready  = axw_active && !aw_pending && !w_pending && b_wait == 0;
+    next_bready  = (axw_active && !aw_pending && !w_pending && b_wait == 0) || axi_ready_in_reset;
     next_awaddr  = next_awvalid ? axw_addr : '0;
     next_wdata   = next_wvalid ? axw_data : '0;
     next_wstrb   = next_wvalid ? axw_strb : '0;
     next_arvalid = axr_active && ar_pending;
     next_araddr  = next_arvalid ? axr_addr : '0;
-    next_rready  = axr_active && !ar_pending && r_wait == 0;
+    next_rready  = (axr_active && !ar_pending && r_wait == 0) || axi_ready_in_reset;
     if (axw_active) begin
       if (aw_wait > 0) begin
         aw_wait--;
@@ -4169,8 +4188,48 @@ module dir_tb;
     axi_reset_hold = 3;
     write_register(REG_SCRATCH, 32'h0000_ABCD);
     check_register(REG_SCRATCH, 32'h0000_ABCD);
+
+    // a write response and read data waiting when the reset comes, at the shortest reset and
+    // a longer one
+    reset_with_responses_waiting(2);
+    reset_with_responses_waiting(5);
     wait_cycles(100);
     drain();
+  endtask
+
+  // The master writes SCRATCH and reads ID and holds bready and rready low, so that both
+  // responses wait. axi_rst_n then falls just after an AXI edge for width AXI cycles, and the
+  // master, reset with the slave, drives both readies high from the reset on. Neither valid may
+  // be high at an edge at which axi_rst_n is low, nor at the first edge after the release
+  // (AMBA AXI, section A3.1.2).
+  task automatic reset_with_responses_waiting(int width);
+    int mark;
+    int waited;
+    mark = failures;
+    fork
+      axi_write(REG_SCRATCH, 32'h600D_0000 + width, 4'hF, AXI_TOGETHER, 0, 100);
+      axi_read(REG_ID, 100);
+      begin
+        waited = 0;
+        while (!(dut_axi_bvalid === 1'b1 && dut_axi_rvalid === 1'b1) && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited >= 200) begin
+          fail("reset_axi: the write response and the read data were not both waiting");
+        end
+        axi_ready_in_reset = 1'b1;
+        axi_reset_hold     = width;
+      end
+    join
+    if (!axr_aborted || !axw_aborted) begin
+      fail("reset_axi: responses waiting when the reset came were taken");
+    end
+    wait_cycles(4 * AXI_RESET_EDGES);
+    axi_ready_in_reset = 1'b0;
+    check_register(REG_SCRATCH, 32'h600D_0000 + width);
+    write_register(REG_SCRATCH, 32'h0000_ABCD);
+    case_end($sformatf("reset_with_responses_waiting_%0d", width), mark);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -4229,6 +4288,7 @@ module dir_tb;
     fabric_cycle       = 0;
     core_reset_hold    = RESET_CYCLES;
     axi_reset_hold     = RESET_CYCLES / 2;
+    axi_ready_in_reset = 1'b0;
     pt_reset_hold      = RESET_CYCLES;
     core_release_cycle = 0;
     core_low_cycle     = 0;

@@ -10,7 +10,8 @@ module dir_reset_sync (
   input  logic async_rst_n,
   input  logic scan_mode,
   output logic sync_rst_n,
-  output logic early_rst_n
+  output logic early_rst_n,
+  output logic clear_n
 );
 
   logic meta_n;
@@ -27,5 +28,6 @@ module dir_reset_sync (
 
   assign sync_rst_n  = stage_n | scan_mode;
   assign early_rst_n = hold_n | scan_mode;
+  assign clear_n     = sync_n | scan_mode;
 
 endmodule
