@@ -57,6 +57,7 @@ signoff: $(foreach level,$(LEVELS),$(level)-finish) dir_bank_eco-finish dir_top_
 	$(MAKE) check-all
 
 signoff-levels:
+	$(MAKE) dir_bank_eco-frozen
 	for config in $(foreach level,$(LEVELS),signoff/$(level).toml) $(ECO_CONFIGS); do \
 	  $(SIGNOFF) run $$config || exit 1; done
 

@@ -18,7 +18,8 @@ ECO_BASE_DRC := $(abspath $(ECO_BASE_DIR)/reports/eco_drc.rpt)
 ECO_OPENROAD  = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: dir_bank_eco-synth dir_bank_eco-patch dir_bank_eco-route dir_bank_eco-finish \
-        dir_bank_eco-timing dir_bank_eco-count dir_bank_eco-design eco-count-selftest
+        dir_bank_eco-timing dir_bank_eco-count dir_bank_eco-design dir_bank_eco-frozen \
+        eco-count-selftest
 
 # Sources of the ECO revision, in the order of the bank's own list
 eco_rtl = $(ECO_SRC)/rtl/dir_pkg.sv $(ECO_SRC)/rtl/dir_sram_128x64.sv $(ECO_SRC)/rtl/dir_sram_64x64.sv \
@@ -86,7 +87,7 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/finish.inputs
 dir_bank_eco-synth:  $(ECO_DIR)/synth.v ;
 dir_bank_eco-patch:  $(ECO_DIR)/5_1_patch.odb ;
 dir_bank_eco-route:  $(ECO_DIR)/5_2_eco.odb ;
-dir_bank_eco-finish: $(ECO_DIR)/6_final.odb dir_bank_eco-design ;
+dir_bank_eco-finish: $(ECO_DIR)/6_final.odb dir_bank_eco-design dir_bank_eco-frozen ;
 
 # ------------------------------------------------------------------------
 # Checks of the revision
@@ -101,6 +102,13 @@ dir_bank_eco-timing: $(ECO_DIR)/6_final.odb
 	  grep -E "^$$mode " $(ECO_DIR)/logs/timing_$$mode.log; \
 	done; \
 	exit $$status
+
+# The [frozen] exceptions of the revision's sign-off are the cells that this
+# patch removes: the committed list must be the one that the patch report of
+# the database to be signed off gives, and the flow stops on a difference.
+# scripts/eco_frozen_except without --check writes it.
+dir_bank_eco-frozen: $(ECO_DIR)/6_final.odb
+	scripts/eco_frozen_except --check $(ECO_DIR)/reports/eco_patch.txt signoff/dir_bank_eco.toml
 
 dir_bank_eco-count: $(ECO_DIR)/6_final.odb
 	scripts/eco_count --base $(ECO_BASE_DB) --eco $(ECO_DIR)/6_final.odb
