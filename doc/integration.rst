@@ -125,8 +125,9 @@ its grant buffer without returning credits for it. After link_up rises it return
 buffer depth, header and data separately, and the block returns four header and four data credits.
 When wb_link_up falls, the home agent discards a line whose last beat it has not accepted.
 
-An agent's grant buffer needs at least one header and two data entries, and four of each for full
-rate. The home agent may hold wb_ready low, but a bank whose next response is a write-back then
+An agent's grant buffer needs at least one header and two data entries. Four of each give full
+rate only to an agent that frees its entries at once; one with a cycle of its own needs five data
+entries (interface specification, section 3.4). The home agent may hold wb_ready low, but a bank whose next response is a write-back then
 stops its responses behind it, so long stalls of the write-back channel slow every agent.
 
 8 Power

@@ -496,14 +496,15 @@ The block's request channels hold INGRESS_DEPTH (4) headers and 4 data flits per
 link_up rises the block returns 4 header credits and 4 data credits to each agent, one of each a
 cycle, in the four cycles after the first cycle in which link_up is high. A header credit is then
 returned in the cycle after its header leaves the ingress, and a data credit in the cycle after
-its flit leaves.
+its flit leaves. A credit earned while initial credits are still owed follows them, one a cycle.
 
 The agent's grant buffer must have at least 1 header entry and 2 data entries, since a line is
 sent only with two data credits in hand. The block counts at most 31 grant credits of each channel.
 An entry that the agent frees at once returns its credit in the cycle after its flit was on the
-port, and can take a new flit two cycles after that. Each entry therefore serves one flit every
-three cycles, so full rate needs 3 data and 2 header entries, and 4 of each leave the agent a cycle
-of its own.
+port, and can take a new flit two cycles after that. A line spends both data credits when it wins
+its output (section 6.4), and the credit of its flit 1 comes back a cycle after that of flit 0. One
+line every two cycles therefore needs 2 header and 4 data entries, and 5 data entries leave the
+agent a cycle of its own.
 
 3.5 Link status
 ---------------
@@ -885,7 +886,10 @@ The slave takes one write and one read at a time, and reads and writes proceed i
   accepted.
 - rdata is defined only while rvalid is high. The read data register has no reset, so rdata is
   unknown from power-up until the first read.
-- awready, wready and arready are low while the AXI slave or the core logic is in reset.
+- awready, wready and arready are low while the AXI slave or the core logic is in reset. They fall
+  at the first AXI edge after the first edge of the reset's own clock at which its port is low, and
+  rise in the AXI cycle that begins at the first AXI edge at or after the edge at which that logic
+  leaves reset.
 - An address that is not listed in section 8.3, including one whose two low bits are not zero, is
   unmapped. Its response is SLVERR, a read returns 0, and a write changes nothing.
 - A write to a read-only register changes nothing and is answered with OKAY.
@@ -954,18 +958,23 @@ reset. An AXI reset leaves them unchanged.
 
 Unlisted bits read 0 and ignore writes. CTRL.count_enable reads back as written. CTRL.count_clear
 reads 0, and writing 1 to it zeroes every counter. STATUS bit b is high once bank b has finished
-its clear sweep, and bit 4 is link_up.
+its clear sweep, and bit 4 is link_up. STATUS bits 3:0 are the banks' ready registers, two cycles
+ahead of link_up.
 
 8.4 Counters
 ------------
 
 The counters are 32 bits wide and wrap. REQUESTS counts every request decided by the bank (rows 1
-to 10 of section 5.1), not the write-back dones. GRANTS, NACKS and WRITEBACKS count responses in
-the cycle in which they are formed. CONFLICTS counts the cycles in which any bank request arbiter
-or output arbiter of the switch had two or more eligible candidates. Counters count only while
-CTRL.count_enable is set, and a clear wins over a count in the same cycle. A CTRL write at an AXI
-edge reaches the counters at the next core edge, so the cycle that begins there is the first one
-counted or not counted under the new value.
+to 10 of section 5.1), not the write-back dones. REQUESTS counts a request in the cycle in which it
+is decided. GRANTS, NACKS and WRITEBACKS count responses in the cycle in which they are formed.
+CONFLICTS counts the cycles in which any bank request arbiter or output arbiter of the switch had
+two or more eligible candidates. A candidate is eligible when it meets every condition of section
+6.2 or 6.4, and an output held for flit 1 has none. Counters count only while CTRL.count_enable is
+set, and a clear wins over a count in the same cycle. A count_clear acts in that one cycle, so its
+events are dropped and those of the next cycle count. The bank counters include an event from the
+edge that ends its cycle, and CONFLICTS from the edge after. A CTRL write at an AXI edge reaches
+the counters at the next core edge, so the cycle that begins there is the first one counted or not
+counted under the new value.
 
 9 Pass-through
 ==============
