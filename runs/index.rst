@@ -569,3 +569,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Rebuild with the partition hold budgets, stopped in routing <r29_hold_budgets_rebuild.rst>`__
    * - R30
      - `Switch input delay cells at their flops, the bank's bounded route <r30_switch_input_delay_cells.rst>`__
+   * - R31
+     - `Write-back stage of five beats, AXI valids in reset, the rebuild's first stages <r31_writeback_axi_reset_rebuild.rst>`__

@@ -10,8 +10,13 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 
 ![dir_top routed, banks north and south of the switch row](runs/dir_top_small.png)
 
-The design is **not signed off**. No level is SIGNOFF PASS on the current constraints, and every
-miss stands in `signoff/pending`. The bank and the switch come from run R30 (the flows of commits
+The design is **not signed off**. No level is SIGNOFF PASS on the current constraints and RTL,
+and every miss stands in `signoff/pending`. The RTL changed at commits `d2768a2` (write-back stage
+of five beats, so that the write-back channel carries one beat a cycle) and `3f853b7` (bvalid and
+rvalid fall with axi_rst_n); the bench figures come from the RTL at `608f05c`. The layout figures
+below come from earlier RTL: no level has been rebuilt to a final database on the current RTL.
+R31 (commit `608f05c`) rebuilt the bank and the switch through global route and stopped in their
+detailed routes. The bank and the switch figures come from run R30 (the flows of commits
 `a38007a` and `50a9682`, with the partition hold budgets): the bank's sign-off fails only on
 scan-enable slew, the switch is OPEN on setup and slew. The top's figures come from R23 (the flow
 of commit `2e22329`, recorded at commit `fddea00`), on partitions built with the earlier
@@ -26,12 +31,12 @@ The table gives each target with the latest measured result and the run that gav
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| bank, sign-off | SIGNOFF PASS | FAIL on electrical: 36 scan-enable pins over the 320 ps slew limit (up to 363.8 ps at SS); setup +32.6 ps (SS), hold +6.0 ps (FF), 0 router violations after its ECO stage, LVS and DRC pass (R27, earlier constraints: PASS) | R30 |
-| switch, sign-off | SIGNOFF PASS | OPEN; setup -82.6 ps (568 endpoints, TNS -12.35 ns), hold +4.5 ps (FF), 20 pins over the 320 ps slew limit (up to 395.2 ps at SS), 0 router violations after its ECO stage; LVS, DRC, IR pass | R30 |
+| bank, sign-off | SIGNOFF PASS | FAIL on electrical: 36 scan-enable pins over the 320 ps slew limit (up to 363.8 ps at SS); setup +32.6 ps (SS), hold +6.0 ps (FF), 0 router violations after its ECO stage, LVS and DRC pass (R27, earlier constraints: PASS). R31, with the slew margin at global route: 21 buffers on 12 nets there, setup +20.1 ps; route not finished | R30, R31 |
+| switch, sign-off | SIGNOFF PASS | OPEN; setup -82.6 ps (568 endpoints, TNS -12.35 ns), hold +4.5 ps (FF), 20 pins over the 320 ps slew limit (up to 395.2 ps at SS), 0 router violations after its ECO stage; LVS, DRC, IR pass. R31 at global route: setup -24.9 ps, hold +10.0 ps; route stopped | R30, R31 |
 | top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch | R23 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | first pass: 250 cells added, 0 moved, 214 router violations; timing, equivalence and sign-off not run; bench 12 of 12 runs on the revised RTL (rule at W's registers); its patch stage, tried on a global-route database in place of the final one: 13 cells added, 3 removed | R28, R29 |
-| throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s in both revisions | bench |
+| throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s in both revisions (RTL of `608f05c`) | bench, R31 |
 | latency, uncontended lock | within 11 cycles port to port | 9 cycles | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
 | switch utilization at start | 50% | 30.4%; three attempts at 50% overflowed (best 35,378) | R08, R26 |
@@ -64,11 +69,23 @@ Closed:
 - the ECO stage's stop on a pin without access point (DRT-1231), found to come from wire cut
   points on flop pins and fixed in the flow (R27)
 - the ECO revision's rule, reference model, bench (`make eco-bench`), and the physical ECO's stages with their cell count (`scripts/eco_count`)
+- the write-back channel at one beat a cycle while lines wait (stage of five beats, record of three
+  lines; bench case `writeback_rate`), and bvalid and rvalid low from the moment axi_rst_n falls
+  (bench cases `reset_with_responses_waiting`); both cases fail on the RTL before their repair (R31)
+- the ECO revision's [frozen] exceptions: `make dir_bank_eco-frozen` checks them against the patch
+  report of the database to be signed off, and `dir_bank_eco-finish` and `make signoff` stop on a
+  difference
 
 Open:
+- every level's layout on the current RTL: R31 rebuilt the bank and the switch through global
+  route and stopped in their detailed routes; the top, flat timing and both revisions' sign-off
+  remain
 - the switch: setup -82.6 ps (568 endpoints) and slew (20 pins, up to 395.2 ps) on crossbar
-  nets that the router takes round their span; 0 router violations after its ECO stage (R30)
-- the bank: scan-enable slew (36 pins, up to 363.8 ps at SS, R30)
+  nets that the router takes round their span; 0 router violations after its ECO stage (R30). At
+  R31's global route its worst paths carry a 125 ps hold cell that a shared buffer keeps ahead of
+  the setup branch (`flow/lib/hold_split.tcl` moves only a load right behind a hold cell)
+- the bank: scan-enable slew (36 pins, up to 363.8 ps at SS, R30); the global-route stage now
+  repairs it with scan_en free and a 30% margin (commit `4a13702`), not yet through sign-off
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
 - the top: hold -0.74 ps at FF in the shift mode at the AXI enable register; its new delay chain
@@ -90,7 +107,9 @@ Open:
   patch reuses the base's way compares (commit `8a82b9b`; bench 12 of 12 runs, R29); its patch
   stage adds 13 cells and removes 3 (R28: 250 added), on R29's global-route database and on a
   bank final of R30 that was then replaced; its route, timing, equivalence and sign-off on the
-  current final, and the top's ECO revision, are not run
+  current final, and the top's ECO revision, are not run. The committed [frozen] list (197 cells,
+  from R28) is not the present patch's (3 cells removed in R29 and R30); it is written again from
+  the patch report on the new bank final, which `make dir_bank_eco-frozen` then checks
 - hand-off views of both revisions (`make handoff`, eco/top.mk, written but not yet run) and
   release 1.0
 
@@ -109,6 +128,7 @@ platform under `$FLOW_HOME`, and rumur (Debian package) for the protocol models.
 | `make dir_top_eco-finish` | the top's ECO revision: the base top with the ECO bank's GDS and views |
 | `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both revisions in `build/handoff` |
 | `make eco-count-selftest` | the ECO cell count's rejection of a database past the limits |
+| `make dir_bank_eco-frozen` | the ECO revision's [frozen] exceptions checked against its patch report |
 | `make check-all` | four-state simulation, scan shift, flat timing, SLVT share and IR split |
 | `make model`, `make mutant-proofs` | the Murphi models, and the proofs of the two surviving mutants (outside CI) |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` and the own checks |
