@@ -104,11 +104,13 @@ parasitics (slow corner): 59 endpoints miss, 53 of them ``bk1_req_data[*]``, wor
 hold cell ``hold26290``
 (HB4xp67, 124.8 ps at SS) into ``place13864`` (BUFx2), which drives both the setup path
 (``_48322_``) and an inverter to the hold-critical ``u_ingress2.g_hdr_entry[*].entry_q[56]``.
-At FF the hold through ``hold26290`` is +42.2 ps at worst, with the cell's 42.6 ps in it. The
-split of ``flow/lib/hold_split.tcl`` moves only a load that sits right behind a hold cell; here
-that load is a buffer shared by both branches, so the hold cell stays ahead of the setup path.
-The cause therefore is the place of the hold delay (on the driver's net, not on the branch that
-needs it), not the wires; this is for the next switch run to mend, and was not changed here.
+At FF the hold through ``hold26290`` is +42.2 ps at worst, with the cell's 42.6 ps in it. The cell
+is not in the tree stage's database; the global-route stage's hold repair added it (HB cells are
+allowed only in its passes with 200 and 100 ps of setup margin). ``flow/lib/hold_split.tcl``, which
+that stage ran afterwards (9 loads moved ahead of 9 hold cells, 3 cells removed), moves a load
+that stands right behind a hold cell on a path that misses setup, which ``place13864/A`` is; why it
+stayed behind the cell was not found in this run. The miss therefore comes from the place of a
+hold delay, not from the wires, and is for the next switch run to trace.
 
 4 Where each level stopped
 ==========================
