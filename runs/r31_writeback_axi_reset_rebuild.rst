@@ -109,8 +109,20 @@ is not in the tree stage's database; the global-route stage's hold repair added 
 allowed only in its passes with 200 and 100 ps of setup margin). ``flow/lib/hold_split.tcl``, which
 that stage ran afterwards (9 loads moved ahead of 9 hold cells, 3 cells removed), moves a load
 that stands right behind a hold cell on a path that misses setup, which ``place13864/A`` is; why it
-stayed behind the cell was not found in this run. The miss therefore comes from the place of a
-hold delay, not from the wires, and is for the next switch run to trace.
+stayed behind the cell was traced by a replay.
+
+Replay: the global-route stage run again from this run's tree database in a scratch folder, at ten
+threads, with the switch's hold repair and ``hold_split.tcl`` made to print (a copy outside the
+tree; the committed scripts are unchanged). Its hold repair started from the same -66.946 ps. The
+first pass (HB cells allowed, ``-setup_margin 200``) inserted ``hold26290`` on
+``u_ingress2.hdr_in_bank_q[1]``'s net, and right after it the worst setup path through the cell
+read -24.86 ps: the pass did not hold its setup margin there. The split then asked for the worst
+path of each endpoint that missed setup: 1,474 endpoints missed at that point, and none of those
+paths passed through ``hold26290`` or ``place13864``, so the split left them (9 loads moved, as in
+the stage). At the end of the stage 59 endpoints miss and the worst go through the cell. Two causes
+are therefore open for the next switch run: the hold pass that inserts a delay cell past its setup
+margin, and a split that reads only each endpoint's worst path once. The replay was stopped after
+the split (22:01).
 
 4 Where each level stopped
 ==========================

@@ -82,8 +82,9 @@ Open:
   remain
 - the switch: setup -82.6 ps (568 endpoints) and slew (20 pins, up to 395.2 ps) on crossbar
   nets that the router takes round their span; 0 router violations after its ECO stage (R30). At
-  R31's global route its worst paths carry a 125 ps hold cell that the stage's hold repair added
-  and its split of hold loads (`flow/lib/hold_split.tcl`) left in place, for reasons not yet found
+  R31's global route its worst paths carry a 125 ps hold cell that the stage's first hold pass
+  added past its 200 ps setup margin, and that the split of hold loads (`flow/lib/hold_split.tcl`),
+  which reads only each endpoint's worst path once, left in place (replay in R31)
 - the bank: scan-enable slew (36 pins, up to 363.8 ps at SS, R30); the global-route stage now
   repairs it with scan_en free and a 30% margin (commit `4a13702`), not yet through sign-off
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
