@@ -253,9 +253,12 @@ proc rebuild {net} {
     add_to_pool $::rebuilt($net) $word
     return $::rebuilt($net)
   }
+  # The copy's output joins the pool only once its inputs are built: in the
+  # pool earlier, it could serve as an input of its own cone (an input that
+  # implies the output is the output ANDed with another net), which closed
+  # a combinational loop through eco_3 and eco_5 in R32.
   set gate [new_inst $master eco_[incr ::eco_count]]
   set ::rebuilt($net) [new_net]
-  add_to_pool $::rebuilt($net) $word
   foreach {input source} $::new_pins($inst) {
     if {$input eq $pin} {
       connect [$gate findITerm $input] $::rebuilt($net)
@@ -263,6 +266,7 @@ proc rebuild {net} {
       connect [$gate findITerm $input] [rebuild $source]
     }
   }
+  add_to_pool $::rebuilt($net) $word
   return $::rebuilt($net)
 }
 
