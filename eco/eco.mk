@@ -42,7 +42,7 @@ $(ECO_DIR)/synth.inputs: $(ECO_SRC)/.patched $(LIB)/synth.tcl $(LIB)/platform.tc
 	$(call eco_hash,synth,$(eco_rtl))
 
 $(ECO_DIR)/patch.inputs: $(ECO_BASE_DB) $(ECO_BASE_DRC) $(LIB)/cut_points.tcl \
-                         $(ECO_DIR)/synth.v $(ECO_FLOW)/patch.tcl $(ECO_FLOW)/compare.tcl \
+                         $(ECO_DIR)/synth.v $(ECO_FLOW)/patch.tcl $(ECO_FLOW)/compare.tcl $(ECO_FLOW)/prove.tcl \
                          $(OPEN_INPUTS) constraints/$(ECO_LEVEL)_func.sdc FORCE
 	$(call eco_hash,route)
 
@@ -70,7 +70,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
 
 # The stage reads the base's database from the folder beside its own.
 $(ECO_DIR)/5_1_patch.odb: $(ECO_DIR)/patch.inputs
-	$(call eco_run,patch,ECO_NETLIST=$(ECO_DIR)/synth.v ECO_BASE_DRC=$(ECO_BASE_DRC) \
+	$(call eco_run,patch,ECO_NETLIST=$(ECO_DIR)/synth.v ECO_BASE_DRC=$(ECO_BASE_DRC) YOSYS_EXE=$(YOSYS) \
 	  $(ECO_OPENROAD) $(ECO_FLOW)/patch.tcl)
 	@grep -E "^eco:" $(ECO_DIR)/logs/patch.log
 

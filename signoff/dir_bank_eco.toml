@@ -112,7 +112,7 @@ start  = "build/dir_bank/6_final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the frozen bank keeps outline, pins, macros and clock tree; the exceptions are old decision gates that the patch leaves without loads"
 except = [
-  "_28594_", "_28875_", "_28876_"
+  "_28594_", "_28595_", "_28875_", "_28876_"
 ]
 
 # ------------------------------------------------------------------------

@@ -93,6 +93,7 @@ proc cell_kind {master} {
         }
         proc ::fn_${master}_$pin $inputs "expr {$body}"
         set ::cell_inputs($master,$pin) $inputs
+        set ::cell_function($master,$pin) $function
       }
     }
   }

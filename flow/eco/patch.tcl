@@ -6,6 +6,7 @@ set clock_tree_built 1
 set input_db ../dir_bank/6_final.odb
 source flow/lib/open.tcl
 source flow/eco/compare.tcl
+source flow/eco/prove.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 interp recursionlimit {} 100000
@@ -50,7 +51,10 @@ proc word_signature {prefix net} {
   return [signature [net_word $prefix $net]]
 }
 
+# An endpoint whose signatures differ has changed; one whose signatures agree
+# has changed unless its two functions are proved equal (prove.tcl).
 set changed {}
+set unsure {}
 set added_registers {}
 set new_keys {}
 foreach inst $new_registers {
@@ -62,8 +66,11 @@ foreach inst $new_registers {
   }
   set data [dict get $new_pins($inst) D]
   foreach target $base_register_of($key) {
-    if {[word_signature new $data] ne [word_signature base [dict get $base_pins($target) D]]} {
+    set old [dict get $base_pins($target) D]
+    if {[word_signature new $data] ne [word_signature base $old]} {
       lappend changed [list register $target D $data]
+    } else {
+      lappend unsure [list [list register $target D $data] [list net base $old] [list net new $data]]
     }
   }
 }
@@ -82,6 +89,8 @@ foreach inst [array names new_master] {
     set target [dict get $base_pins($inst) $pin]
     if {[word_signature new $net] ne [word_signature base $target]} {
       lappend changed [list macro $inst $pin $net]
+    } else {
+      lappend unsure [list [list macro $inst $pin $net] [list net base $target] [list net new $net]]
     }
   }
 }
@@ -91,8 +100,20 @@ foreach {name direction} [array get new_port] {
   if {$direction ne "output" || [string match scan_out* $name]} continue
   if {[word_signature new $name] ne [word_signature base $base_port_net($name)]} {
     lappend changed [list port $name {} $name]
+  } else {
+    lappend unsure [list [list port $name {} $name] [list net base $base_port_net($name)] \
+                      [list net new $name]]
   }
 }
+set proved [prove_equal [lmap entry $unsure {lrange $entry 1 2}]]
+set unproved 0
+foreach entry $unsure verdict $proved {
+  if {!$verdict} {
+    lappend changed [lindex $entry 0]
+    incr unproved
+  }
+}
+puts "eco: [llength $unsure] endpoints of equal signature, $unproved of them not proved equal"
 
 flush $channel
 puts "eco: [llength $changed] endpoints changed, [llength $added_registers] registers added,\
@@ -153,9 +174,10 @@ proc connect {iterm net} {
 # Nets that a new gate may read: those of the changed endpoints' old cones,
 # back to the cut points, and the new nets as they are made.
 set pool {}
-proc add_to_pool {net word} {
+proc add_to_pool {net word origin} {
   set name [string map {\\ {}} [$net getName]]
   set ::base_net($name) $net
+  set ::pool_origin($name) $origin
   lappend ::pool [list [expr {$word & $::sim_mask}] $name]
 }
 proc old_cone {net} {
@@ -173,9 +195,11 @@ proc old_cone {net} {
 # One two-input gate over nets of the pool that gives the word, if any:
 # AND and NOR from the nets that the word implies or excludes, OR and NAND
 # from those that imply it or its inverse, XOR and XNOR by lookup.
-proc resubstitute {word} {
+proc resubstitute {word net} {
   set word [expr {$word & $::sim_mask}]
   set inverse [expr {~$word & $::sim_mask}]
+  set found {}
+  set limit 24
   foreach {cell target} [list AND2x2 $word NAND2x1 $inverse] {
     set above {}
     foreach entry $::pool {
@@ -183,10 +207,13 @@ proc resubstitute {word} {
         lappend above $entry
       }
     }
-    foreach first [lrange $above 0 199] {
-      foreach second [lrange $above 0 199] {
+    set above [lrange $above 0 199]
+    for {set i 0} {$i < [llength $above] && [llength $found] < $limit} {incr i} {
+      set first [lindex $above $i]
+      foreach second [lrange $above $i end] {
         if {([lindex $first 0] & [lindex $second 0]) == $target} {
-          return [list ${cell}_ASAP7_75t_$::base_suffix [lindex $first 1] [lindex $second 1]]
+          lappend found [list ${cell}_ASAP7_75t_$::base_suffix [lindex $first 1] [lindex $second 1]]
+          if {[llength $found] >= $limit} break
         }
       }
     }
@@ -198,24 +225,60 @@ proc resubstitute {word} {
         lappend below $entry
       }
     }
-    foreach first [lrange $below 0 199] {
-      foreach second [lrange $below 0 199] {
+    set below [lrange $below 0 199]
+    for {set i 0} {$i < [llength $below] && [llength $found] < 2 * $limit} {incr i} {
+      set first [lindex $below $i]
+      foreach second [lrange $below $i end] {
         if {([lindex $first 0] | [lindex $second 0]) == $target} {
-          return [list ${cell}_ASAP7_75t_$::base_suffix [lindex $first 1] [lindex $second 1]]
+          lappend found [list ${cell}_ASAP7_75t_$::base_suffix [lindex $first 1] [lindex $second 1]]
+          if {[llength $found] >= 2 * $limit} break
         }
       }
     }
   }
   foreach entry $::pool {
+    if {[llength $found] >= 3 * $limit} break
     foreach {cell target} [list XOR2x1 $word XNOR2x1 $inverse] {
       set other [signature [expr {$target ^ [lindex $entry 0]}]]
       if {[dict exists $::base_by_signature $other]} {
-        return [list ${cell}_ASAP7_75t_$::base_suffix [lindex $entry 1] \
-                  [lindex [dict get $::base_by_signature $other] 0]]
+        lappend found [list ${cell}_ASAP7_75t_$::base_suffix [lindex $entry 1] \
+                         [lindex [dict get $::base_by_signature $other] 0]]
       }
     }
   }
+  # The first candidate proved to give the net
+  set pairs {}
+  foreach candidate $found {
+    lassign $candidate cell first second
+    lappend pairs [list [list cell $cell [list pool $first] [list pool $second]] [list net new $net]]
+  }
+  foreach candidate $found verdict [prove_equal $pairs] {
+    if {$verdict} {
+      return $candidate
+    }
+  }
   return {}
+}
+
+# Nets of the database of one signature that are proved to give the net of
+# the new netlist, or its inverse; at most eight are tried.
+proc proved_names {net names invert} {
+  set names [lrange $names 0 7]
+  set pairs {}
+  foreach name $names {
+    set term [list net base $name]
+    if {$invert} {
+      set term [list not $term]
+    }
+    lappend pairs [list $term [list net new $net]]
+  }
+  set result {}
+  foreach name $names verdict [prove_equal $pairs] {
+    if {$verdict} {
+      lappend result $name
+    }
+  }
+  return $result
 }
 
 # A net of the new netlist as a database net: one of equal function if the
@@ -228,21 +291,28 @@ proc rebuild {net} {
   set word [net_word new $net]
   set word_signature [signature $word]
   if {[dict exists $::base_by_signature $word_signature]} {
-    set ::rebuilt($net) [pick_net [dict get $::base_by_signature $word_signature]]
-    return $::rebuilt($net)
+    set names [proved_names $net [dict get $::base_by_signature $word_signature] 0]
+    if {[llength $names]} {
+      set ::rebuilt($net) [pick_net $names]
+      return $::rebuilt($net)
+    }
   }
   lassign $::new_driver($net) inst pin
   set master $::new_master($inst)
   set inverse [signature [expr {~$word}]]
+  set names {}
   if {[dict exists $::base_by_signature $inverse] && ![string match INV* $master]} {
-    set source [pick_net [dict get $::base_by_signature $inverse]]
+    set names [proved_names $net [dict get $::base_by_signature $inverse] 1]
+  }
+  if {[llength $names]} {
+    set source [pick_net $names]
     set gate [new_inst INVx1_ASAP7_75t_$::base_suffix eco_[incr ::eco_count]]
     connect [$gate findITerm A] $source
     set ::rebuilt($net) [new_net]
     connect [$gate findITerm Y] $::rebuilt($net)
     return $::rebuilt($net)
   }
-  set found [resubstitute $word]
+  set found [resubstitute $word $net]
   if {$found ne {}} {
     lassign $found cell first second
     set gate [new_inst $cell eco_[incr ::eco_count]]
@@ -250,7 +320,7 @@ proc rebuild {net} {
     connect [$gate findITerm B] [pick_net $second]
     set ::rebuilt($net) [new_net]
     connect [$gate findITerm Y] $::rebuilt($net)
-    add_to_pool $::rebuilt($net) $word
+    add_to_pool $::rebuilt($net) $word $net
     return $::rebuilt($net)
   }
   # The copy's output joins the pool only once its inputs are built: in the
@@ -266,7 +336,7 @@ proc rebuild {net} {
       connect [$gate findITerm $input] [rebuild $source]
     }
   }
-  add_to_pool $::rebuilt($net) $word
+  add_to_pool $::rebuilt($net) $word $net
   return $::rebuilt($net)
 }
 
@@ -421,6 +491,8 @@ foreach name [dict keys $touched] {
     odb::dbNet_destroy $net
   }
 }
+puts "eco: $prove_pairs pairs in $prove_runs proofs, $prove_fails of them not proved equal"
+puts $channel "proofs   $prove_pairs pairs in $prove_runs runs, $prove_fails not proved equal"
 puts "eco: [llength $new_insts] cells added, $removed removed"
 foreach inst $new_insts {
   puts $channel "added    [[$inst getMaster] getName] [$inst getName]"
