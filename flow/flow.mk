@@ -142,8 +142,11 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/grt.inputs
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.inputs
 	$(call run,$*,route,$(OPENROAD_RUN) $(LIB)/route.tcl)
 
+# A database that passes through is copied with its date, older than the
+# stage's inputs; the touch keeps make from running the stage again.
 $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/eco.inputs
 	$(call run,$*,eco,$(OPENROAD_RUN) $(LIB)/eco.tcl)
+	@touch $@
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/finish.inputs
 	$(call run,$*,finish,$(OPENROAD_RUN) $(LIB)/finish.tcl)
