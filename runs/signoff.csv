@@ -21,18 +21,18 @@ dir_bank-eco,bench_greq_per_s,3.6004
 dir_bank-eco,bench_greq_random_per_s,1.9547
 dir_bank-eco,bench_window_end_ns,3195.24
 dir_bank-eco,bench_window_start_ns,297.748
-dir_bank-eco,cell_area_um2,2824.34
+dir_bank-eco,cell_area_um2,2825.01
 dir_bank-eco,core_area_um2,8965.97
 dir_bank-eco,die_area_um2,9423.61
 dir_bank-eco,excepted_endpoints,0
 dir_bank-eco,exceptions,2
-dir_bank-eco,hold_slack_ns,0.005473
+dir_bank-eco,hold_slack_ns,0.005564
 dir_bank-eco,period_ns,1.111
-dir_bank-eco,power_mw,72.1519
-dir_bank-eco,setup_slack_ns,0.005997
+dir_bank-eco,power_mw,72.1534
+dir_bank-eco,setup_slack_ns,0.03045
 dir_bank-eco,synth_cells,16651
 dir_bank-eco,timed_endpoints,15996
-dir_bank-eco,wire_length_um,152671
+dir_bank-eco,wire_length_um,152751
 dir_switch,bench_cycles,3075
 dir_switch,bench_greq_per_s,3.6004
 dir_switch,bench_greq_random_per_s,1.918
