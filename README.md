@@ -11,15 +11,15 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 ![dir_top routed, banks north and south of the switch row](runs/dir_top_small.png)
 
 The design is **not signed off**. The bank is SIGNOFF PASS on the current RTL and constraints
-(run R32, flow of commit `8c236a8`, recorded at commit `935bbe8`); the switch and the top are
-not, and every miss stands in `signoff/pending`. The RTL changed at commits `d2768a2` (write-back
-stage of five beats, so that the write-back channel carries one beat a cycle) and `3f853b7` (bvalid
-and rvalid fall with axi_rst_n); the bench figures come from the RTL at `608f05c`. R32 rebuilt the
-switch on that RTL through global route (setup +10.6 ps, hold -3.8 ps there) and stopped in its
-detailed route; its sign-off figures still come from run R30 (the flows of commits `a38007a` and
-`50a9682`, earlier RTL), where it is OPEN on setup and slew. The top's figures come from R23 (the
+(run R32, flow of commit `8c236a8`, recorded at commit `935bbe8`), and so is the ECO revision's
+bank (run R33, patch stage of commit `47891a8`, recorded at commit `b21dacf`); the switch and the
+top are not, and every miss stands in `signoff/pending`. The RTL changed at commits `d2768a2`
+(write-back stage of five beats, so that the write-back channel carries one beat a cycle) and
+`3f853b7` (bvalid and rvalid fall with axi_rst_n); the bench figures come from the RTL at
+`608f05c`. The switch's figures come from R33 (its route of R32, flow of commit `292ce25`), where
+it is OPEN on setup and slew. The top's sign-off figures come from R23 (the
 flow of commit `2e22329`, recorded at commit `fddea00`), on partitions built with the earlier
-constraints. Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
+constraints; R33 builds the top on the new partitions. Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
 attempts from R26 (the flow of `4134092` with the attempts' changes), and the ECO revision's first
 pass from R28 (commit `c0c23f1`); its bench on the revised RTL from R29 (commit `8a82b9b`). Timing
 is at SS with 5% OCV and the uncertainties, on extracted parasitics. Every run is listed in
@@ -32,10 +32,10 @@ The table gives each target with the latest measured result and the run that gav
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | bank, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 items); setup +36.2 ps (SS), hold +5.7 ps (FF), 0 router violations (route ended at 0 after 7 iterations, with the band of 40% density along the pins); scan-enable slew within the limit; LVS, DRC, IR pass; 19,848 cells, 58.3% | R32 |
-| switch, sign-off | SIGNOFF PASS | OPEN; setup -82.6 ps (568 endpoints, TNS -12.35 ns), hold +4.5 ps (FF), 20 pins over the 320 ps slew limit (up to 395.2 ps at SS), 0 router violations after its ECO stage; LVS, DRC, IR pass (R30, earlier RTL). R32 on the current RTL, with the repeated split of hold loads: setup +10.1 ps after the tree, +10.6 ps at global route (R31: -61.2 and -24.9 ps), hold -3.8 ps there; detailed route not finished | R30, R32 |
+| switch, sign-off | SIGNOFF PASS | not signed off: setup -65.4 ps (557 endpoints, TNS -10.86 ns), hold +0.9 ps (FF), 7 pins over the 320 ps slew limit (up to 405.9 ps at SS), 0 router violations; LVS, DRC, IR, equivalence, gate simulation pass; the SDC, exceptions, clocks and constrained checks stopped at their 60-minute time-out while the machine was oversubscribed, and run again alone (see Status) | R33 |
 | top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch | R23 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
-| ECO revision of the bank | signed off, at most 150 cells added and 300 moved | on the R32 bank: 13 cells added, 3 removed, 0 moved, 0 router violations, setup +6.0 ps, hold +5.5 ps; **SIGNOFF FAIL**: the patched cells close a combinational loop (eco_3, eco_5), and equivalence, RTL comparison and gate simulation fail; bench 12 of 12 runs on the revised RTL | R32 |
+| ECO revision of the bank | signed off, at most 150 cells added and 300 moved | **SIGNOFF PASS** (29 items) on the R32 bank: 21 cells added, 4 removed, 0 moved, 0 router violations, setup +30.5 ps (SS), hold +5.6 ps (FF); equivalence, RTL comparison and gate simulation (24 of 24) pass | R33 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s in both revisions (RTL of `608f05c`) | bench, R31 |
 | latency, uncontended lock | within 11 cycles port to port | 9 cycles | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
@@ -78,16 +78,21 @@ Closed:
 - the ECO revision's [frozen] exceptions: `make dir_bank_eco-frozen` checks them against the patch
   report of the database to be signed off, and `dir_bank_eco-finish` and `make signoff` stop on a
   difference
+- the ECO revision's bank: SIGNOFF PASS (R33). Its patch stage takes an endpoint as unchanged, or
+  a database net for a net of the new netlist, only where Yosys proves the two functions equal
+  (`flow/eco/prove.tcl`): R32's patch, chosen by simulated signatures alone, had closed a
+  combinational loop and missed a changed register (`u_lookup.w_first_waiter`)
 
 Open:
-- every level's layout on the current RTL: the switch's detailed route ended at 0 violations
-  (R32); its ECO stage and sign-off, the top, flat timing and the ECO revision's top remain
-- the switch: setup -82.6 ps (568 endpoints) and slew (20 pins, up to 395.2 ps) on crossbar
-  nets that the router takes round their span; 0 router violations after its ECO stage (R30, earlier
-  RTL). R31's global route missed by 24.9 ps through a hold cell that the split of hold loads, reading
-  each endpoint's worst path once, left in place; the split now repeats (`flow/dir_switch/hold.tcl`),
-  and R32 meets setup after the tree (+10.1 ps) and at global route (+10.6 ps); how much of R30's
-  loss from global route to the extracted route (about 100 ps) remains is not yet known
+- every level's layout on the current RTL: the bank and the switch have final databases (R32,
+  R33); the top's sign-off, flat timing and the ECO revision's top remain
+- the switch: setup -65.4 ps (557 endpoints) and slew (7 pins, up to 405.9 ps) on crossbar nets
+  (R33). From global route (+10.6 ps) to the extracted route setup fell to -103.1 ps, and the ECO
+  stage took it back to -65.4 ps. On the worst path (`u_bank_response3.in_entry[306]` to
+  `ag2_gnt_data[14]`) the launching register, behind the response buffer's clock gate, is clocked
+  117.6 ps after the capturing one; the tree's balance of the gated branches is the next thing to
+  look at. Sign-off's SDC, exceptions, clocks and constrained checks on this database stopped at
+  their time-out in the full run, beside the top's route and a CI run (R33)
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
 - the top: hold -0.74 ps at FF in the shift mode at the AXI enable register; its new delay chain
@@ -105,13 +110,7 @@ Open:
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
   clock-tree database (R27), and the bank's place and tree stages repeated byte for byte (R30),
   but no detailed route has been run twice from one database
-- the ECO revision: its RTL applies the rule as one term at the W registers (commit `8a82b9b`;
-  bench 12 of 12 runs, R29). On the R32 bank its patch adds 13 cells and removes 3, routes to 0
-  violations and meets timing, and its [frozen] exceptions are the patch's 3 removed cells; but
-  sign-off fails on function: the patched cells close a combinational loop (eco_3, eco_5) that the
-  revision's synthesized netlist lacks, so equivalence, the RTL comparison and gate simulation fail
-  (R32). The patch stage's connections (`flow/eco/patch.tcl`) are not yet traced; the top's ECO
-  revision is not built
+- the ECO revision's top: not yet built on the R33 top
 - hand-off views of both revisions (`make handoff`, eco/top.mk, written but not yet run) and
   release 1.0
 
