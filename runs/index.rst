@@ -573,3 +573,5 @@ The records below give the cause and the fix of each run that decided something.
      - `Write-back stage of five beats, AXI valids in reset, the rebuild's first stages <r31_writeback_axi_reset_rebuild.rst>`__
    * - R32
      - `The bank's pin band, the ECO stage's route check, repeated splits <r32_pin_band_and_hold_split.rst>`__
+   * - R33
+     - `The ECO patch by proof, the switch's final database, the top <r33_proved_patch_switch_final_top.rst>`__

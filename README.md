@@ -19,7 +19,7 @@ top are not, and every miss stands in `signoff/pending`. The RTL changed at comm
 `608f05c`. The switch's figures come from R33 (its route of R32, flow of commit `292ce25`), where
 it is OPEN on setup and slew. The top's sign-off figures come from R23 (the
 flow of commit `2e22329`, recorded at commit `fddea00`), on partitions built with the earlier
-constraints; R33 builds the top on the new partitions. Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
+constraints; R33 built the top on the new partitions (flow of commit `292ce25`) to its ECO stage. Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
 attempts from R26 (the flow of `4134092` with the attempts' changes), and the ECO revision's first
 pass from R28 (commit `c0c23f1`); its bench on the revised RTL from R29 (commit `8a82b9b`). Timing
 is at SS with 5% OCV and the uncertainties, on extracted parasitics. Every run is listed in
@@ -32,8 +32,8 @@ The table gives each target with the latest measured result and the run that gav
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | bank, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 items); setup +36.2 ps (SS), hold +5.7 ps (FF), 0 router violations (route ended at 0 after 7 iterations, with the band of 40% density along the pins); scan-enable slew within the limit; LVS, DRC, IR pass; 19,848 cells, 58.3% | R32 |
-| switch, sign-off | SIGNOFF PASS | not signed off: setup -65.4 ps (557 endpoints, TNS -10.86 ns), hold +0.9 ps (FF), 7 pins over the 320 ps slew limit (up to 405.9 ps at SS), 0 router violations; LVS, DRC, IR, equivalence, gate simulation pass; the SDC, exceptions, clocks and constrained checks stopped at their 60-minute time-out while the machine was oversubscribed, and run again alone (see Status) | R33 |
-| top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch | R23 |
+| switch, sign-off | SIGNOFF PASS | not signed off: setup -65.4 ps (557 endpoints, TNS -10.86 ns), hold +0.9 ps (FF), 7 pins over the 320 ps slew limit (up to 405.9 ps at SS), 0 router violations; LVS, DRC, IR, equivalence, gate simulation pass; the SDC, exceptions, clocks and constrained checks stopped at their 60-minute time-out, in the full run and again alone (see Status) | R33 |
+| top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch (R23, earlier partitions). R33's top on the new partitions: 0 router violations, setup -9.4 ps and hold -9.4 ps after its ECO stage, both at `axi_clken_q`; not yet signed off | R23, R33 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | **SIGNOFF PASS** (29 items) on the R32 bank: 21 cells added, 4 removed, 0 moved, 0 router violations, setup +30.5 ps (SS), hold +5.6 ps (FF); equivalence, RTL comparison and gate simulation (24 of 24) pass | R33 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s in both revisions (RTL of `608f05c`) | bench, R31 |
@@ -85,7 +85,12 @@ Closed:
 
 Open:
 - every level's layout on the current RTL: the bank and the switch have final databases (R32,
-  R33); the top's sign-off, flat timing and the ECO revision's top remain
+  R33), and the top was built on them to its ECO stage (R33); the top's sign-off, flat timing and
+  the ECO revision's top remain
+- the switch's SDC, exceptions, clocks and constrained checks: on the R33 switch the sign-off
+  session that reads the constraints had not finished after 60 minutes, twice (once in the full
+  run, once alone); R30's finished within its 49-minute run. The cause is not traced, and the four
+  checks are unmet on this database
 - the switch: setup -65.4 ps (557 endpoints) and slew (7 pins, up to 405.9 ps) on crossbar nets
   (R33). From global route (+10.6 ps) to the extracted route setup fell to -103.1 ps, and the ECO
   stage took it back to -65.4 ps. On the worst path (`u_bank_response3.in_entry[306]` to
@@ -95,8 +100,9 @@ Open:
   their time-out in the full run, beside the top's route and a CI run (R33)
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
-- the top: hold -0.74 ps at FF in the shift mode at the AXI enable register; its new delay chain
-  (R25) has not reached a final database
+- the top: the AXI enable register `axi_clken_q` cannot meet both setup at SS and hold at FF on
+  R33's top: its delay chain centres the window at -9.4 ps on both sides (R23, on the earlier
+  partitions: +6.6 ps setup, +1.0 ps hold at FF in func, -0.74 ps in shift)
 - clock skew between the levels: the banks' registers are clocked about 190 ps before the
   switch's at SS (R25), which the 50 ps of the budgets does not cover; the top's tree now delays
   each partition's clock pin on its own to the latest partition's register arrival (commit
