@@ -5,6 +5,12 @@
 include = "signoff/dir_switch.limits.toml"
 design  = "designs/dir_switch.json"
 
+# The constraint audit times each port group at SS before and after the
+# exceptions; on the R33 switch (62,656 cells, 11,630 port delays) it had not
+# finished after 60 minutes, three times the tools' default time-out, in two
+# runs. Eight times the default time-outs.
+patience = 8
+
 [files]
 synth = "build/dir_switch/synth.v"
 odb   = "build/dir_switch/6_final.odb"

@@ -108,3 +108,9 @@ set eco_padding      1
 
 # Threshold-voltage swaps keep their place and wires (flow/lib/eco.tcl).
 set eco_swap_in_place 1
+
+# After the ECO's route, cells on paths with less than this setup slack (ps)
+# are swapped to a faster threshold in place (flow/lib/vt_swap.tcl): R33's
+# ECO ended at -65.4 ps with regular-threshold cells on its worst paths.
+set eco_vt_swap_margin 10.0
+set eco_vt_swap_rounds 3

@@ -434,6 +434,19 @@ extract 5_2_eco.odb eco_after.spef
 lassign [misses] setup hold
 puts [format "eco after: setup %.1f ps, hold %.1f ps" $setup $hold]
 puts $channel [format "after    setup %8.1f ps  hold %8.1f ps" $setup $hold]
+
+# A level that names eco_vt_swap_margin (ps) swaps thresholds in place on
+# the paths still short of it (vt_swap.tcl); wires and parasitics stay.
+if {[info exists eco_vt_swap_margin] && $setup < $eco_vt_swap_margin} {
+  source flow/lib/vt_swap.tcl
+  set rounds [expr {[info exists eco_vt_swap_rounds] ? $eco_vt_swap_rounds : 3}]
+  if {[swap_vt_in_place $eco_vt_swap_margin $rounds $channel]} {
+    write_db $build/5_2_eco.odb
+    lassign [misses] setup hold
+    puts [format "eco after swaps: setup %.1f ps, hold %.1f ps" $setup $hold]
+    puts $channel [format "after swaps setup %5.1f ps  hold %8.1f ps" $setup $hold]
+  }
+}
 close $channel
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators

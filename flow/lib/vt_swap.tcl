@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# vt_swap.tcl  Threshold swaps in place on the routed, extracted database
+# ----------------------------------------------------------------------------
+
+# Sourced by eco.tcl once the ECO's route is extracted, for a level that
+# names eco_vt_swap_margin (ps). The ECO's repair_timing left the switch at
+# -65.4 ps (R33) with regular- and low-threshold cells on its worst paths:
+# on u_bank_response3.in_entry[306] to ag2_gnt_data[14], an AO222x2 of the
+# regular threshold took 123.3 ps and an OR5x1 74.9 ps at SS. A trial on
+# R33's final database that swapped every combinational cell on the worst
+# path of each of the 557 failing endpoints one step faster (regular to
+# low, low to super-low), 1,968 of the 2,177 cells there, took setup from
+# -65.4 to +2.3 ps with hold unchanged at +0.9 ps (R34).
+#
+# A swap keeps the cell's place and wires: only masters of the same size
+# and pin shapes are taken (same_footprint in eco.tcl), so nothing is routed
+# again, and the extracted parasitics stand. Registers are left as they
+# are. Each round swaps the cells on the worst path of every endpoint with
+# less than the margin of setup; rounds stop at the margin, when no cell is
+# left to swap, after eco_vt_swap_rounds rounds, or when a round takes hold
+# below both zero and where it stood, in which case that round is undone.
+
+proc faster_master {master} {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$faster ne "NULL" && [same_footprint $master $faster]} {
+        return $faster
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# The cells of the data paths that miss the margin: the worst path of each
+# endpoint, without registers and ports.
+proc vt_swap_candidates {margin} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return $cells
+}
+
+# Returns the number of cells swapped.
+proc swap_vt_in_place {margin rounds channel} {
+  lassign [misses] setup hold
+  set floor [expr {min(0.0, $hold)}]
+  set total 0
+  for {set round 1} {$round <= $rounds && $setup < $margin} {incr round} {
+    set swaps {}
+    dict for {name inst} [vt_swap_candidates $margin] {
+      set master [$inst getMaster]
+      set faster [faster_master $master]
+      if {$faster eq ""} continue
+      $inst swapMaster $faster
+      lappend swaps $inst $master
+    }
+    if {![llength $swaps]} {
+      puts "vt_swap: round $round: no cell left to swap"
+      break
+    }
+    lassign [misses] new_setup new_hold
+    if {$new_hold < $floor} {
+      foreach {inst master} $swaps {
+        $inst swapMaster $master
+      }
+      lassign [misses] setup hold
+      set line [format "vt swap round %d undone: hold %.1f ps below %.1f ps" $round $new_hold $floor]
+      puts "vt_swap: $line"
+      puts $channel $line
+      break
+    }
+    set setup $new_setup
+    set hold  $new_hold
+    incr total [expr {[llength $swaps] / 2}]
+    set line [format "vt swap round %d: %d cells, setup %.1f ps, hold %.1f ps" \
+                $round [expr {[llength $swaps] / 2}] $setup $hold]
+    puts "vt_swap: $line"
+    puts $channel $line
+  }
+  return $total
+}
