@@ -256,7 +256,13 @@ proc delay_leaf {net sinks count {master ""}} {
   }
   set input [leaf_input $net]
   if {$shared || $input eq ""} {
-    buffer_loads $net $loads $master clkdelay_$::delay_count
+    # The buffer that takes the registers drives them as a leaf driver does:
+    # on R33's top a BUFx4 delay buffer took the 26 registers of
+    # u_writeback.queue[0] (17.9 fF) and sign-off read 62.9 ps of clock
+    # slew at TT against 60 on 18 pins. A leaf of several registers gets a
+    # leaf buffer; the chain ahead of it keeps the delay buffers.
+    set leaf_master [expr {[llength $loads] > 1 ? $::leaf_buffer : $master}]
+    buffer_loads $net $loads $leaf_master clkdelay_$::delay_count
     incr ::delay_count
     set input [leaf_input [[lindex $loads 0] getNet]]
     incr count -1
