@@ -501,6 +501,78 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 3,263 (router, stopped)
      - 62,435 cells, 40.7%; 5,785 cells added from the tree stage to the end of global route
+   * - R30
+     - dir_switch
+     - final and sign-off (OPEN: slack, electrical)
+     - -82.6 (sign-off)
+     - -12,350 (sign-off)
+     - +4.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 62,212 cells, 40.7%; 20 slew pins up to 395.2 ps
+   * - R30
+     - dir_bank
+     - final and sign-off (FAIL: electrical, scan-enable slew)
+     - +32.6 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 19,826 cells, 58.3%
+   * - R32
+     - dir_bank
+     - final; SIGNOFF PASS
+     - +36.2 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 19,848 cells, 58.3%
+   * - R33
+     - dir_bank ECO revision
+     - final; SIGNOFF PASS
+     - +30.5 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - \-
+     - 0 (router)
+     - 21 cells added, 4 removed, 0 moved
+   * - R33
+     - dir_switch
+     - final and sign-off (FAIL: constraint audit time-out; OPEN: slack, electrical)
+     - -65.4 (sign-off)
+     - -10,860 (sign-off)
+     - +0.9 (sign-off)
+     - 0
+     - 0 (router)
+     - 62,656 cells, 40.8%; 7 slew pins up to 405.9 ps
+   * - R33
+     - dir_top
+     - final on the R32 bank and R33 switch
+     - -9.4 (flow)
+     - \-
+     - -9.4 (flow)
+     - \-
+     - 0 (router)
+     - 18,769 cells at global route
+   * - R34
+     - dir_top
+     - sign-off of R33's top (FAIL: clocks; OPEN: slack, levels, goals)
+     - -8.0 (sign-off)
+     - -8 (sign-off)
+     - -9.4 (sign-off, SS)
+     - \-
+     - 0 (router)
+     - 96,719 um2 die; 305.9 mW
+   * - R34
+     - dir_switch
+     - ECO stage with threshold swaps in place; final; slack and electrical checks
+     - +9.0 (sign-off)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 62,656 cells, 40.8%, SLVT 4.0%; 7 slew pins up to 405.9 ps
 
 2 Records
 =========
@@ -575,3 +647,5 @@ The records below give the cause and the fix of each run that decided something.
      - `The bank's pin band, the ECO stage's route check, repeated splits <r32_pin_band_and_hold_split.rst>`__
    * - R33
      - `The ECO patch by proof, the switch's final database, the top <r33_proved_patch_switch_final_top.rst>`__
+   * - R34
+     - `The top's sign-off on the new partitions, the enable register's window, threshold swaps <r34_top_signoff_enable_window_switch_swaps.rst>`__

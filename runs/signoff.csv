@@ -47,22 +47,22 @@ dir_switch,power_mw,61.7161
 dir_switch,setup_slack_ns,-0.065405
 dir_switch,synth_cells,39480
 dir_switch,wire_length_um,1.08274e+06
-dir_top,bench_cycles,3075
+dir_top,bench_cycles,3054
 dir_top,bench_greq_per_s,3.6004
-dir_top,bench_greq_random_per_s,1.918
+dir_top,bench_greq_random_per_s,1.9547
 dir_top,bench_window_end_ns,3195.24
 dir_top,bench_window_start_ns,297.748
-dir_top,cell_area_um2,2578.11
-dir_top,core_area_um2,94633.4
-dir_top,die_area_um2,96066.1
+dir_top,cell_area_um2,2669.04
+dir_top,core_area_um2,95317.1
+dir_top,die_area_um2,96719.1
 dir_top,excepted_endpoints,16
 dir_top,exceptions,8
-dir_top,hold_slack_ns,-0.000737
+dir_top,hold_slack_ns,-0.009381
 dir_top,max_delays_ns,1.111
 dir_top,outline_aspect,1.2
 dir_top,period_ns,1.111
-dir_top,power_mw,365.84
-dir_top,setup_slack_ns,0.006603
-dir_top,synth_cells,8799
-dir_top,timed_endpoints,22136
-dir_top,wire_length_um,502119
+dir_top,power_mw,305.93
+dir_top,setup_slack_ns,-0.007972
+dir_top,synth_cells,10242
+dir_top,timed_endpoints,23336
+dir_top,wire_length_um,502747

@@ -16,14 +16,14 @@ bank (run R33, patch stage of commit `47891a8`, recorded at commit `b21dacf`); t
 top are not, and every miss stands in `signoff/pending`. The RTL changed at commits `d2768a2`
 (write-back stage of five beats, so that the write-back channel carries one beat a cycle) and
 `3f853b7` (bvalid and rvalid fall with axi_rst_n); the bench figures come from the RTL at
-`608f05c`. The switch's figures come from R33 (its route of R32, flow of commit `292ce25`), where
-it is OPEN on setup and slew. The top's sign-off figures come from R23 (the
-flow of commit `2e22329`, recorded at commit `fddea00`), on partitions built with the earlier
-constraints; R33 built the top on the new partitions (flow of commit `292ce25`) to its ECO stage. Flat timing comes from R25 (commit `dab6177`) on R23's databases, the switch-row
-attempts from R26 (the flow of `4134092` with the attempts' changes), and the ECO revision's first
-pass from R28 (commit `c0c23f1`); its bench on the revised RTL from R29 (commit `8a82b9b`). Timing
-is at SS with 5% OCV and the uncertainties, on extracted parasitics. Every run is listed in
-`runs/index.rst`.
+`608f05c`. The switch's figures come from R34: its ECO stage with threshold swaps in place (flow
+of commit `f07c968`) on R32's route. The top's sign-off figures come from R34 (signed off at
+commit `f7879a6`) on R33's top, which R33 built on the R32 bank and R33's switch (flow of
+commit `292ce25`); the top has not yet been built on R34's switch. Flat timing comes from R25
+(commit `dab6177`) on R23's databases, the switch-row attempts from R26 (the flow of `4134092`
+with the attempts' changes), and the ECO revision's first pass from R28 (commit `c0c23f1`); its
+bench on the revised RTL from R29 (commit `8a82b9b`). Timing is at SS with 5% OCV and the
+uncertainties, on extracted parasitics. Every run is listed in `runs/index.rst`.
 
 ## Targets and results
 
@@ -32,24 +32,24 @@ The table gives each target with the latest measured result and the run that gav
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | bank, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 items); setup +36.2 ps (SS), hold +5.7 ps (FF), 0 router violations (route ended at 0 after 7 iterations, with the band of 40% density along the pins); scan-enable slew within the limit; LVS, DRC, IR pass; 19,848 cells, 58.3% | R32 |
-| switch, sign-off | SIGNOFF PASS | not signed off: setup -65.4 ps (557 endpoints, TNS -10.86 ns), hold +0.9 ps (FF), 7 pins over the 320 ps slew limit (up to 405.9 ps at SS), 0 router violations; LVS, DRC, IR, equivalence, gate simulation pass; the SDC, exceptions, clocks and constrained checks stopped at their 60-minute time-out, in the full run and again alone (see Status) | R33 |
-| top, sign-off | SIGNOFF PASS | OPEN; setup +6.6 ps (SS, both modes), hold +1.0 ps (func, FF) and -0.74 ps (shift, FF, `axi_clken_q`); levels open on the switch (R23, earlier partitions). R33's top on the new partitions: 0 router violations, setup -9.4 ps and hold -9.4 ps after its ECO stage, both at `axi_clken_q`; not yet signed off | R23, R33 |
+| switch, sign-off | SIGNOFF PASS | not signed off. R34's final (threshold swaps in place after the ECO route): 0 router violations; sign-off's slack passes in both modes at every corner (setup +9.0 ps at SS, hold +0.9 ps at FF; `--only slack,electrical`), and 7 pins stay over the 320 ps slew limit (up to 405.9 ps at SS); the whole run had not ended at this commit. R33's final: setup -65.4 ps, 7 pins up to 405.9 ps; LVS, DRC, IR, equivalence, gate simulation pass; its constraint audit took about 100 minutes at SS in func | R33, R34 |
+| top, sign-off | SIGNOFF PASS | not signed off: FAIL on clocks (18 clock pins at 62.9 ps of slew at TT against 60; `axi_clken_q` 62.1 ps from the mean against 55.6); setup -8.0 ps at SS (`axi_clken_q`, 1 endpoint), hold -9.4 ps at SS (4 endpoints from the switch's write-back ports); levels and die area open; LVS, DRC, IR, equivalence, gate simulation, SDC and constraints pass; 305.9 mW. Built on R33's switch; the clock fixes are in the flow, not yet built | R34 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | **SIGNOFF PASS** (29 items) on the R32 bank: 21 cells added, 4 removed, 0 moved, 0 router violations, setup +30.5 ps (SS), hold +5.6 ps (FF); equivalence, RTL comparison and gate simulation (24 of 24) pass | R33 |
 | throughput, sustained workload | 3.6 G requests/s | 3.6004 G requests/s in both revisions (RTL of `608f05c`) | bench, R31 |
 | latency, uncontended lock | within 11 cycles port to port | 9 cycles | bench |
 | bank utilization at start | 54% | 54.9% | R02 |
 | switch utilization at start | 50% | 30.4%; three attempts at 50% overflowed (best 35,378) | R08, R26 |
-| die area | at most 71,500 um2 | 96,066 um2 (339.528 x 282.940 um) | R06, R26 |
+| die area | at most 71,500 um2 | 96,719 um2 (340.680 x 283.900 um) | R33, R34 |
 | outline | 1.2:1 | 1.200 | R06 |
-| channels between partitions | at most 12 um | 11.47 and 11.73 um | R06 |
+| channels between partitions | at most 12 um | 11.73 and 11.86 um | R33 |
 | SLVT share | at most 35% | 3.6% of the block's cells | R23 |
 | static IR drop | 3% a rail (2% partition, 1% top) | bank 1.43%, switch 0.61%, top 0.86%; whole path 2.29% | R23 |
 | DRC, LVS | clean | pass at every level | R23 |
 | mutants caught | 85%, 70% of control | bank and top 29 of 30, switch 30 of 30; both survivors shown to change no port | R24 |
 | coverage | 90% lines and branches | passes at every level | CI |
 
-The bank's power (72.03 mW on the workload) and the top's (365.8 mW) count the register files
+The bank's power (72.03 mW on the workload) and the top's (305.9 mW, R34) count the register files
 twice. The locked limits give each register file the specification's power (2 mW and 1.5 mW,
 `power.macro_mw`), and `signoff` adds that to the internal power that the platform's Liberty
 view already gives the register files (60.97 mW of macro power in the bank). The sum is made by
@@ -78,6 +78,10 @@ Closed:
 - the ECO revision's [frozen] exceptions: `make dir_bank_eco-frozen` checks them against the patch
   report of the database to be signed off, and `dir_bank_eco-finish` and `make signoff` stop on a
   difference
+- the ECO stage's threshold swaps in place (`flow/lib/vt_swap.tcl`): after the route, cells on
+  the paths short of a level's margin take a faster threshold of the same size and pin shapes,
+  so no wire changes; on the switch one round of 2,750 swaps took setup from -65.4 to +10.7 ps
+  with hold unchanged (R34)
 - the ECO revision's bank: SIGNOFF PASS (R33). Its patch stage takes an endpoint as unchanged, or
   a database net for a net of the new netlist, only where Yosys proves the two functions equal
   (`flow/eco/prove.tcl`): R32's patch, chosen by simulated signatures alone, had closed a
@@ -85,24 +89,30 @@ Closed:
 
 Open:
 - every level's layout on the current RTL: the bank and the switch have final databases (R32,
-  R33), and the top was built on them to its ECO stage (R33); the top's sign-off, flat timing and
-  the ECO revision's top remain
-- the switch's SDC, exceptions, clocks and constrained checks: on the R33 switch the sign-off
-  session that reads the constraints had not finished after 60 minutes, twice (once in the full
-  run, once alone); R30's finished within its 49-minute run. The cause is not traced, and the four
-  checks are unmet on this database
-- the switch: setup -65.4 ps (557 endpoints) and slew (7 pins, up to 405.9 ps) on crossbar nets
-  (R33). From global route (+10.6 ps) to the extracted route setup fell to -103.1 ps, and the ECO
-  stage took it back to -65.4 ps. On the worst path (`u_bank_response3.in_entry[306]` to
-  `ag2_gnt_data[14]`) the launching register, behind the response buffer's clock gate, is clocked
-  117.6 ps after the capturing one; the tree's balance of the gated branches is the next thing to
-  look at. Sign-off's SDC, exceptions, clocks and constrained checks on this database stopped at
-  their time-out in the full run, beside the top's route and a CI run (R33)
+  R34); the top was built on R33's switch and signed off there (R34: FAIL on clocks; open on
+  slack, levels and die area). The top on R34's switch, flat timing and the ECO revision's top's
+  sign-off remain
+- the switch's whole sign-off run on R34's final database: started, not ended at this commit; its
+  electrical check stays open on the 7 slew pins
+- the switch's slew: 7 pins over the 320 ps limit on crossbar nets that the router takes far round
+  their span (R33 sign-off: up to 405.9 ps at SS); the threshold swaps change no wire
+- the switch's constraint audit (sdc, exceptions, clocks, constrained): with `patience = 8` the
+  audit session of the functional mode at SS finished in about 100 minutes beside other runs;
+  R33's runs had stopped at the 60-minute default. The shift mode's session of that run was
+  stopped by hand when memory ran short beside the switch's ECO route (R34)
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
-- the top: the AXI enable register `axi_clken_q` cannot meet both setup at SS and hold at FF on
-  R33's top: its delay chain centres the window at -9.4 ps on both sides (R23, on the earlier
-  partitions: +6.6 ps setup, +1.0 ps hold at FF in func, -0.74 ps in shift)
+- the top: the AXI enable register `axi_clken_q` misses setup at SS by 8.0 ps (R34 sign-off of
+  R33's top). The window that fails is the slow corner's own: setup and hold there add up to
+  -12.7 ps, because the register's clock path and its input's reference register's are each about
+  600 ps long, 80.6 and 76.1 ps apart between early and late, with no common-path credit (R23's,
+  about 480 ps, left +15 ps). No swap of the register's master or chain opens it; it needs
+  shorter clock paths to the top's registers, which the partitions' insertion delays set
+- the top: hold -9.4 ps at SS on four paths from the switch's write-back ports into the write-back
+  stage (R34); the ECO stage repaired hold before its route of 1,393 nets and does not repair
+  again on the new wires
+- the top's clock fixes of commit `0ff858b` (a leaf buffer for a leaf behind a delay chain, and
+  the enable register kept within 50 ps of the mean) have run only in a session on R33's top
 - clock skew between the levels: the banks' registers are clocked about 190 ps before the
   switch's at SS (R25), which the 50 ps of the budgets does not cover; the top's tree now delays
   each partition's clock pin on its own to the latest partition's register arrival (commit
@@ -114,9 +124,10 @@ Open:
   reached 0 violations; the bank's fails sign-off on scan-enable slew (its global-route stage
   repairs slew with scan_en held). The top and flat timing have not been rebuilt on them
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
-  clock-tree database (R27), and the bank's place and tree stages repeated byte for byte (R30),
-  but no detailed route has been run twice from one database
-- the ECO revision's top: not yet built on the R33 top
+  clock-tree database (R27), the bank's place and tree stages repeated byte for byte (R30), and
+  the switch's ECO route of 217 nets, run twice from R32's routed database at ten threads, gave
+  the same parasitics (R33, R34); no full detailed route has been run twice
+- the ECO revision's top: its links and merged GDS were made on R33's top (`make dir_top_eco-finish`, R34); not signed off
 - hand-off views of both revisions (`make handoff`, eco/top.mk, written but not yet run) and
   release 1.0
 
