@@ -42,9 +42,13 @@ failed: clocks; open: slack, levels, goals``.
 
 The hold misses are partition-to-top paths: ``u_switch/wb_data[150]`` leaves the switch 437.8 ps
 after its clock pin (the switch's Liberty view), the pin is clocked at 170.9 ps at SS, and the
-capturing register, behind a chain of 16 delay buffers, at 652.7 ps. The ECO stage repaired hold
-before it routed 1,393 nets again, and read -9.4 ps after the route; it does not repair again on
-the new wires.
+capturing register, behind a chain of 16 delay buffers, at 652.7 ps. The miss was there before
+the ECO stage: on the routed database with the stage's first extraction the path reads -9.5 ps at
+SS and -1.6 ps at FF. Replayed in a session of its own on that database, the stage's hold repair
+(``repair_timing -hold -hold_margin 5 -setup_margin 100``) inserted 5 hold buffers and took the
+path to +5.1 ps; the stage's own first pass, after its slew repair, left one endpoint
+(``axi_clken_q``) short of hold, yet its final database has this path without a hold cell at
+-9.4 ps. Where the stage lost that repair is not traced.
 
 The slew pins hang on ``clkdelay_394``, a BUFx4 delay buffer that ``delay_leaf`` in
 ``flow/dir_top/cts.tcl`` put between the leaf driver and its 26 registers (17.9 fF), so that the

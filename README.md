@@ -109,8 +109,9 @@ Open:
   about 480 ps, left +15 ps). No swap of the register's master or chain opens it; it needs
   shorter clock paths to the top's registers, which the partitions' insertion delays set
 - the top: hold -9.4 ps at SS on four paths from the switch's write-back ports into the write-back
-  stage (R34); the ECO stage repaired hold before its route of 1,393 nets and does not repair
-  again on the new wires
+  stage (R34). The miss was there before the ECO stage, whose hold repair, replayed alone on the
+  same database, fixes it (+5.1 ps); why the stage's final database lacks that repair is not
+  traced
 - the top's clock fixes of commit `0ff858b` (a leaf buffer for a leaf behind a delay chain, and
   the enable register kept within 50 ps of the mean) have run only in a session on R33's top
 - clock skew between the levels: the banks' registers are clocked about 190 ps before the
