@@ -93,37 +93,9 @@ proc enable_chain {} {
   return $chain
 }
 
-# The smaller of the register's setup and hold slacks; with the means of
-# enable_means, less 1,000 times what its clock arrival lies beyond
-# enable_skew_bound (ps) from the mean arrival of core_clk at a corner, so
-# that a swap that brings the register within the bound comes before any
-# gain in slack. Sign-off holds a port register within 55.6 ps of the mean:
-# on R33's top the swaps, which weighed setup and hold alone, set the
-# register 62.1 ps before the mean at SS and 58.1 ps at TT, and the clocks
-# check failed on it; weighed together with the slacks, the excess stood at
-# 59.5 ps in a trial on that database (R34).
-set enable_skew_bound 50.0
-proc enable_means {} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  return $means
-}
-proc enable_worse {{means {}}} {
+proc enable_worse {} {
   set pin [get_pins axi_clken_q*/D]
-  set worse [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
-  if {[dict size $means]} {
-    set clock [get_pins axi_clken_q*/CLK]
-    set arrivals [::clock_arrival::at_vertex [lindex [$clock vertices] 0] rise]
-    if {![dict exists $arrivals core_clk]} {
-      error "enable_worse: no core_clk arrival at [get_full_name $clock]"
-    }
-    set excess 0.0
-    dict for {corner seconds} [dict get $arrivals core_clk] {
-      set apart [expr {abs($seconds - [dict get $means $corner]) * 1e12}]
-      set excess [expr {max($excess, $apart - $::enable_skew_bound)}]
-    }
-    set worse [expr {$worse - 1000.0 * $excess}]
-  }
-  return $worse
+  return [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
 }
 
 proc centre_enable {} {
@@ -131,8 +103,7 @@ proc centre_enable {} {
   set flavour [dict create BUFx2_ASAP7_75t_R [$db findMaster BUFx2_ASAP7_75t_L] \
                            BUFx2_ASAP7_75t_L [$db findMaster BUFx2_ASAP7_75t_R]]
   set chain  [enable_chain]
-  set means  [enable_means]
-  set worse  [enable_worse $means]
+  set worse  [enable_worse]
   set start  $worse
   set swaps  0
   for {set round 0} {$round < [llength $chain]} {incr round} {
@@ -140,7 +111,7 @@ proc centre_enable {} {
     foreach cell $chain {
       set old [$cell getMaster]
       $cell swapMaster [dict get $flavour [$old getName]]
-      set trial [enable_worse $means]
+      set trial [enable_worse]
       $cell swapMaster $old
       if {$trial > $worse + 0.1 && ($best eq "" || $trial > [lindex $best 1])} {
         set best [list $cell $trial]
@@ -182,11 +153,15 @@ proc mend_hold {setup_keep masters} {
   set dbu   [$block getDbUnitsPerMicron]
   unset_case_analysis [get_ports scan_en]
   set mended 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set pin   [get_property $path endpoint]
-    set name  [get_full_name $pin]
+  # The endpoints are named first: a path found before a trial buffer comes
+  # and goes is stale afterwards, and reading the next one stopped R34's
+  # tree stage with an assertion in sta::Properties::getProperty.
+  set names [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 \
+                          -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+  foreach name $names {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} continue
+    set pin   [sta::find_pin $name]
     set hold  [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
     lassign [[$iterm getInst] getLocation] x y
