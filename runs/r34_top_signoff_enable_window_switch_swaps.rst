@@ -97,11 +97,20 @@ three thresholds moved the sum of the two slacks by at most 1.6 ps (``SDFHx2_ASA
 needs shorter clock paths to the top's registers, which the partitions' insertion delays set.
 
 ``centre_enable`` (``flow/dir_top/hold.tcl``), which swaps thresholds along the register's chain,
-weighed setup and hold alone and left the register 62.1 ps before the mean, which sign-off's
-clocks check fails. It now puts the port-skew bound (50 ps, against sign-off's 55.6) ahead of the
-slacks (commit ``0ff858b``). In a session on R33's final top it made three swaps and left the
-register 41.9 ps (SS) and 48.3 ps (FF) before the mean, with setup +9.3 ps and hold -24.8 ps at
-SS, before ``mend_hold``; this has not yet run in a build.
+weighs setup and hold alone and left the register 62.1 ps before the mean, which sign-off's
+clocks check fails. Commit ``0ff858b`` put a port-skew bound (50 ps, against sign-off's 55.6)
+ahead of the slacks, measured with the SDC's own mean arrival (``::clock_arrival::measure``). In a
+session on R33's final top it made three swaps and left the register 41.9 ps (SS) and 48.3 ps
+(FF) before the mean, setup +9.3 ps and hold -24.8 ps at SS. In the top's tree and global-route
+stages of this run, though, the swaps read the register within the bound while a fresh
+measurement after them put it 57 and 61 ps from the mean at one corner, and the same happened in a
+session on the global-route database, with ``sta::worst_slack_cmd`` called before each reading:
+one swap there moved the register's clock by about 80 ps, from 653.9 to 572.2 ps at SS. The
+cause is not known, so the bound was taken out again (commit ``990ce77``).
+
+The tree stage with ``0ff858b`` also stopped once with an assertion in
+``sta::Properties::getProperty``: ``mend_hold`` read its second failing path after a trial buffer
+had come and gone on the first. It now names its endpoints before the trials (``990ce77``).
 
 3 The switch's sign-off and its constraint audit
 ================================================
@@ -179,3 +188,20 @@ Electrical stays open on the same 7 slew pins, up to 405.9 ps at SS (``_47685_/B
 
 The whole sign-off run on this database (``signoff run signoff/dir_switch.toml -j 8 --record``)
 was started at 16:32 and had not ended when this record was written.
+
+5 The top on R34's switch, to global route
+==========================================
+
+``make build/dir_top/5_1_grt.odb`` (flow of commit ``990ce77``, eight threads) wrote the switch's
+views from R34's final database, one session a corner, and built the top from its floorplan to
+the global route; the bank's ECO stage ran again first and passed its routed database through
+unchanged. The tree stage brought the top's registers and the partitions' to 654.8 and 654.7 ps
+(estimates; the switch's at 658.6 ps) with 1,178 delay buffers. The registers of
+``u_writeback.queue[0]`` now hang on BUFx8 leaf buffers (``clkdelay_238`` drives 14 of them); the
+largest clock-pin slew at SS on placement estimates is 72.3 ps (``u_writeback.queue[0][254]``),
+TT not measured. ``centre_enable`` and ``mend_hold`` left ``axi_clken_q`` at -6.9 ps at the tree
+stage and at -10.2 ps at the global route, where setup and hold both stand on it. The
+global-route stage: 18,639 cells, 72.5%, SLVT 2.2%, setup -7.0 ps, hold -10.2 ps
+(``reports/repair.txt``). The detailed route, the ECO and finish stages, the top's sign-off and
+flat timing were not run in this session.
+

@@ -19,7 +19,7 @@ top are not, and every miss stands in `signoff/pending`. The RTL changed at comm
 `608f05c`. The switch's figures come from R34: its ECO stage with threshold swaps in place (flow
 of commit `f07c968`) on R32's route. The top's sign-off figures come from R34 (signed off at
 commit `f7879a6`) on R33's top, which R33 built on the R32 bank and R33's switch (flow of
-commit `292ce25`); the top has not yet been built on R34's switch. Flat timing comes from R25
+commit `292ce25`); R34 built the top on R34's switch to its global route only. Flat timing comes from R25
 (commit `dab6177`) on R23's databases, the switch-row attempts from R26 (the flow of `4134092`
 with the attempts' changes), and the ECO revision's first pass from R28 (commit `c0c23f1`); its
 bench on the revised RTL from R29 (commit `8a82b9b`). Timing is at SS with 5% OCV and the
@@ -112,8 +112,10 @@ Open:
   stage (R34). The miss was there before the ECO stage, whose hold repair, replayed alone on the
   same database, fixes it (+5.1 ps); why the stage's final database lacks that repair is not
   traced
-- the top's clock fixes of commit `0ff858b` (a leaf buffer for a leaf behind a delay chain, and
-  the enable register kept within 50 ps of the mean) have run only in a session on R33's top
+- the top's clocks: a leaf behind a delay chain now gets a leaf buffer (commit `0ff858b`), built
+  only to the global route (R34); `axi_clken_q` stands about 60 ps before the mean arrival against
+  sign-off's 55.6 ps, and a bound on it in the chain's threshold swaps did not hold in the stages
+  and was taken out (commit `990ce77`)
 - clock skew between the levels: the banks' registers are clocked about 190 ps before the
   switch's at SS (R25), which the 50 ps of the budgets does not cover; the top's tree now delays
   each partition's clock pin on its own to the latest partition's register arrival (commit
