@@ -116,16 +116,19 @@ Open:
   only to the global route (R34); `axi_clken_q` stands about 60 ps before the mean arrival against
   sign-off's 55.6 ps, and a bound on it in the chain's threshold swaps did not hold in the stages
   and was taken out (commit `990ce77`)
-- clock skew between the levels: the banks' registers are clocked about 190 ps before the
+- clock skew between the levels: the banks' registers were clocked about 190 ps before the
   switch's at SS (R25), which the 50 ps of the budgets does not cover; the top's tree now delays
   each partition's clock pin on its own to the latest partition's register arrival (commit
-  `5e0a4b6`, specification, section 8.6), not yet built
+  `5e0a4b6`, specification, section 8.6). Built in R33 and R34: at R34's tree stage the
+  partitions' registers stand between 641.9 and 664.3 ps at SS (estimates); flat timing has not
+  been run on such a build
 - the hold side of the partition budgets (specification, section 10.3) is in the partitions'
   constraints since commit `77a9dee`. R30 built both partitions with it to final databases: the
   switch's input delay cells now stand at their flops (R29's stood at the ports, where the
   global-route repair split their wires and hold repair added buffer chains), and its route
-  reached 0 violations; the bank's fails sign-off on scan-enable slew (its global-route stage
-  repairs slew with scan_en held). The top and flat timing have not been rebuilt on them
+  reached 0 violations; the bank's failed sign-off there on scan-enable slew, which R32 mended
+  (its global-route stage had repaired slew with scan_en held). The top was built on them in R33 and R34; flat timing has not
+  been run on them
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
   clock-tree database (R27), the bank's place and tree stages repeated byte for byte (R30), and
   the switch's ECO route of 217 nets, run twice from R32's routed database at ten threads, gave
