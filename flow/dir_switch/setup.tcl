@@ -111,6 +111,8 @@ set eco_swap_in_place 1
 
 # After the ECO's route, cells on paths with less than this setup slack (ps)
 # are swapped to a faster threshold in place (flow/lib/vt_swap.tcl): R33's
-# ECO ended at -65.4 ps with regular-threshold cells on its worst paths.
+# ECO ended at -65.4 ps with regular-threshold cells on its worst paths. A
+# round takes a cell one step (regular to low, low to super-low), and the
+# next round's worst paths may run through other cells, so up to six rounds.
 set eco_vt_swap_margin 10.0
-set eco_vt_swap_rounds 3
+set eco_vt_swap_rounds 6

@@ -31,11 +31,13 @@ if {![info exists eco_route_layers] || $eco_route_layers} {
   source flow/lib/layers.tcl
 }
 
+source flow/lib/reread_sdc.tcl
 proc extract {db spef} {
   exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -no_splash \
     -threads $::env(THREADS) -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
   read_spef -corner slow $::build/$spef
   read_spef -corner fast $::build/$spef
+  read_constraints_again
 }
 
 # Setup in the functional mode; hold with scan_en free, as the repair sees it.

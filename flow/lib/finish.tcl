@@ -62,6 +62,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+source flow/lib/reread_sdc.tcl
+read_constraints_again
 set report_stage finish
 source flow/lib/reports.tcl
 

@@ -17,8 +17,10 @@
 # again, and the extracted parasitics stand. Registers are left as they
 # are. Each round swaps the cells on the worst path of every endpoint with
 # less than the margin of setup; rounds stop at the margin, when no cell is
-# left to swap, after eco_vt_swap_rounds rounds, or when a round takes hold
-# below both zero and where it stood, in which case that round is undone.
+# left to swap, or after eco_vt_swap_rounds rounds. Where a round takes hold
+# below both zero and where it stood, the cells of that round on the failing
+# hold paths get their masters back and stay as they are from then on; a
+# round whose hold stays below after three such passes is undone.
 
 proc faster_master {master} {
   set name [$master getName]
@@ -51,27 +53,65 @@ proc vt_swap_candidates {margin} {
   return $cells
 }
 
-# Returns the number of cells swapped.
+# The swapped cells on the worst hold path of each endpoint below the floor,
+# with scan_en free as the hold repair sees it.
+proc vt_swap_hold_cells {floor swapped} {
+  set cells {}
+  unset_case_analysis [get_ports scan_en]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $floor \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $cells
+}
+
+# Returns the number of cells swapped. A round that takes hold below the
+# floor gives back the swaps on the failing hold paths, up to three times,
+# and those cells are not swapped again; only if hold is still below the
+# floor is the whole round undone and the swaps end.
 proc swap_vt_in_place {margin rounds channel} {
   lassign [misses] setup hold
   set floor [expr {min(0.0, $hold)}]
   set total 0
+  set held {}
   for {set round 1} {$round <= $rounds && $setup < $margin} {incr round} {
     set swaps {}
     dict for {name inst} [vt_swap_candidates $margin] {
+      if {[dict exists $held $name]} continue
       set master [$inst getMaster]
       set faster [faster_master $master]
       if {$faster eq ""} continue
       $inst swapMaster $faster
-      lappend swaps $inst $master
+      dict set swaps $name [list $inst $master]
     }
-    if {![llength $swaps]} {
+    if {![dict size $swaps]} {
       puts "vt_swap: round $round: no cell left to swap"
       break
     }
     lassign [misses] new_setup new_hold
+    set given_back 0
+    for {set pass 0} {$pass < 3 && $new_hold < $floor} {incr pass} {
+      set back [vt_swap_hold_cells $floor $swaps]
+      if {![dict size $back]} break
+      dict for {name inst} $back {
+        $inst swapMaster [lindex [dict get $swaps $name] 1]
+        dict unset swaps $name
+        dict set held $name 1
+        incr given_back
+      }
+      lassign [misses] new_setup new_hold
+    }
     if {$new_hold < $floor} {
-      foreach {inst master} $swaps {
+      dict for {name entry} $swaps {
+        lassign $entry inst master
         $inst swapMaster $master
       }
       lassign [misses] setup hold
@@ -82,9 +122,9 @@ proc swap_vt_in_place {margin rounds channel} {
     }
     set setup $new_setup
     set hold  $new_hold
-    incr total [expr {[llength $swaps] / 2}]
-    set line [format "vt swap round %d: %d cells, setup %.1f ps, hold %.1f ps" \
-                $round [expr {[llength $swaps] / 2}] $setup $hold]
+    incr total [dict size $swaps]
+    set line [format "vt swap round %d: %d cells, %d given back for hold, setup %.1f ps, hold %.1f ps" \
+                $round [dict size $swaps] $given_back $setup $hold]
     puts "vt_swap: $line"
     puts $channel $line
   }
