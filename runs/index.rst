@@ -573,6 +573,33 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 0 (router)
      - 62,656 cells, 40.8%, SLVT 4.0%; 7 slew pins up to 405.9 ps
+   * - R35
+     - dir_bank
+     - clean checkout to final; SIGNOFF PASS
+     - +36.2 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 19,848 cells, 58.3%, as R32
+   * - R35
+     - dir_switch
+     - clean checkout at ``729bf80``: final; slack and electrical checks
+     - +1.0 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 61,737 cells, 40.5%, SLVT 4.4%; 18 slew pins up to 684.8 ps
+   * - R35
+     - dir_switch
+     - ECO and finish again at ``2c091a6`` (SDC read again on the extracted wires); slack and electrical checks
+     - +10.0 (sign-off)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 61,737 cells, 40.5%, SLVT 4.5%; 49 slew pins up to 684.8 ps
 
 2 Records
 =========
@@ -649,3 +676,5 @@ The records below give the cause and the fix of each run that decided something.
      - `The ECO patch by proof, the switch's final database, the top <r33_proved_patch_switch_final_top.rst>`__
    * - R34
      - `The top's sign-off on the new partitions, the enable register's window, threshold swaps <r34_top_signoff_enable_window_switch_swaps.rst>`__
+   * - R35
+     - `The bank and the switch from a clean checkout, the ports' reference register <r35_clean_rebuild_port_reference.rst>`__

@@ -11,13 +11,15 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 ![dir_top routed, banks north and south of the switch row](runs/dir_top_small.png)
 
 The design is **not signed off**. The bank is SIGNOFF PASS on the current RTL and constraints
-(run R32, flow of commit `8c236a8`, recorded at commit `935bbe8`), and so is the ECO revision's
+(run R32, flow of commit `8c236a8`, recorded at commit `935bbe8`; run R35 built it again from a
+clean checkout of `729bf80` to the same final database and SIGNOFF PASS), and so is the ECO revision's
 bank (run R33, patch stage of commit `47891a8`, recorded at commit `b21dacf`); the switch and the
 top are not, and every miss stands in `signoff/pending`. The RTL changed at commits `d2768a2`
 (write-back stage of five beats, so that the write-back channel carries one beat a cycle) and
 `3f853b7` (bvalid and rvalid fall with axi_rst_n); the bench figures come from the RTL at
-`608f05c`. The switch's figures come from R34: its ECO stage with threshold swaps in place (flow
-of commit `f07c968`) on R32's route. The top's sign-off figures come from R34 (signed off at
+`608f05c`. The switch's figures come from R35: a clean checkout of `729bf80` built to its route,
+then its ECO and finish stages with the flow of commit `2c091a6`, which reads the SDC again on
+the extracted wires. The top's sign-off figures come from R34 (signed off at
 commit `f7879a6`) on R33's top, which R33 built on the R32 bank and R33's switch (flow of
 commit `292ce25`); R34 built the top on R34's switch to its global route only. Flat timing comes from R25
 (commit `dab6177`) on R23's databases, the switch-row attempts from R26 (the flow of `4134092`
@@ -31,8 +33,8 @@ The table gives each target with the latest measured result and the run that gav
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| bank, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 items); setup +36.2 ps (SS), hold +5.7 ps (FF), 0 router violations (route ended at 0 after 7 iterations, with the band of 40% density along the pins); scan-enable slew within the limit; LVS, DRC, IR pass; 19,848 cells, 58.3% | R32 |
-| switch, sign-off | SIGNOFF PASS | not signed off. R34's final (threshold swaps in place after the ECO route): 0 router violations; sign-off's slack passes in both modes at every corner (setup +9.0 ps at SS, hold +0.9 ps at FF; `--only slack,electrical`), and 7 pins stay over the 320 ps slew limit (up to 405.9 ps at SS); the whole run had not ended at this commit. R33's final: setup -65.4 ps, 7 pins up to 405.9 ps; LVS, DRC, IR, equivalence, gate simulation pass; its constraint audit took about 100 minutes at SS in func | R33, R34 |
+| bank, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed in R35); setup +36.2 ps (SS), hold +5.7 ps (FF), 0 router violations (route ended at 0 after 7 iterations, with the band of 40% density along the pins); scan-enable slew within the limit; LVS, DRC, IR pass; 19,848 cells, 58.3% | R32, R35 |
+| switch, sign-off | SIGNOFF PASS | not signed off. R35's final (clean checkout, flow of `2c091a6`): 0 router violations; sign-off's slack passes in both modes at every corner (setup +10.0 ps at SS, hold +2.7 ps at FF; `--only slack,electrical`), and 49 pins are over the 320 ps slew limit at SS (up to 684.8 ps); the whole run had not ended at this commit. The same checkout with the flow of `729bf80` gave +1.0 ps at SS on this machine and -54.0 ps on two other machines. R33's final: LVS, DRC, IR, equivalence, gate simulation pass; its constraint audit took about 100 minutes at SS in func | R33, R35 |
 | top, sign-off | SIGNOFF PASS | not signed off: FAIL on clocks (18 clock pins at 62.9 ps of slew at TT against 60; `axi_clken_q` 62.1 ps from the mean against 55.6); setup -8.0 ps at SS (`axi_clken_q`, 1 endpoint), hold -9.4 ps at SS (4 endpoints from the switch's write-back ports); levels and die area open; LVS, DRC, IR, equivalence, gate simulation, SDC and constraints pass; 305.9 mW. Built on R33's switch; the clock fixes are in the flow, not yet built | R34 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | **SIGNOFF PASS** (29 items) on the R32 bank: 21 cells added, 4 removed, 0 moved, 0 router violations, setup +30.5 ps (SS), hold +5.6 ps (FF); equivalence, RTL comparison and gate simulation (24 of 24) pass | R33 |
@@ -81,21 +83,33 @@ Closed:
 - the ECO stage's threshold swaps in place (`flow/lib/vt_swap.tcl`): after the route, cells on
   the paths short of a level's margin take a faster threshold of the same size and pin shapes,
   so no wire changes; on the switch one round of 2,750 swaps took setup from -65.4 to +10.7 ps
-  with hold unchanged (R34)
+  with hold unchanged (R34), and on R35's clean build one round of 4,615 from -76.8 to +10.2 ps.
+  A round that takes hold below its floor gives back only the swaps on the failing hold paths
+  (commit `2c091a6`; no round has lost hold yet, so that part has not run on a level)
+- the ECO and finish stages read the SDC again after the extracted parasitics
+  (`flow/lib/reread_sdc.tcl`, commit `2c091a6`), so that the ports' budgets count from the
+  register that sign-off chooses on the routed wires: on R35's switch the register chosen on the
+  placement estimate had put `wb_link_up` at +10.7 ps where sign-off read +1.0 ps; with the fix
+  the stage's +10.2 ps stands at +10.0 ps in sign-off
 - the ECO revision's bank: SIGNOFF PASS (R33). Its patch stage takes an endpoint as unchanged, or
   a database net for a net of the new netlist, only where Yosys proves the two functions equal
   (`flow/eco/prove.tcl`): R32's patch, chosen by simulated signatures alone, had closed a
   combinational loop and missed a changed register (`u_lookup.w_first_waiter`)
 
 Open:
-- every level's layout on the current RTL: the bank and the switch have final databases (R32,
-  R34); the top was built on R33's switch and signed off there (R34: FAIL on clocks; open on
-  slack, levels and die area). The top on R34's switch, flat timing and the ECO revision's top's
-  sign-off remain
-- the switch's whole sign-off run on R34's final database: started, not ended at this commit; its
-  electrical check stays open on the 7 slew pins
-- the switch's slew: 7 pins over the 320 ps limit on crossbar nets that the router takes far round
-  their span (R33 sign-off: up to 405.9 ps at SS); the threshold swaps change no wire
+- every level's layout on the current RTL: the bank and the switch have final databases (R35,
+  from a clean checkout); the top was built on R33's switch and signed off there (R34: FAIL on
+  clocks; open on slack, levels and die area). The top on R35's switch, flat timing and the ECO
+  revision's top's sign-off remain
+- the switch's whole sign-off run on R35's final database: started, not ended at this commit
+- the switch's slew: R35's final has 49 pins over the 320 ps limit at SS, up to 684.8 ps
+  (`_45270_/B2`, on a BUFx16f with 54.6 fF of wire to two loads); 43 of them, loads of one BUFx10
+  net at 324 to 346 ps, were not in the same build's first ECO stage's list. The threshold swaps
+  change no wire but do not look at slew (R34's final: 7 pins, up to 405.9 ps)
+- a build of the switch does not repeat from one machine to another: a clean checkout of
+  `729bf80` gave setup +1.0 ps at SS on this machine (R35) and -54.0 ps on two other machines
+  (`u_ingress0.data_count_q[0]` to `bk1_req_data[20]`, 14 endpoints); the cause is not traced, and
+  the fix of `2c091a6` has not been built on another machine
 - the switch's constraint audit (sdc, exceptions, clocks, constrained): with `patience = 8` the
   audit session of the functional mode at SS finished in about 100 minutes beside other runs;
   R33's runs had stopped at the 60-minute default. The shift mode's session of that run was
@@ -132,7 +146,10 @@ Open:
 - repeatable builds: the switch's global-route stage repeats byte for byte from the same
   clock-tree database (R27), the bank's place and tree stages repeated byte for byte (R30), and
   the switch's ECO route of 217 nets, run twice from R32's routed database at ten threads, gave
-  the same parasitics (R33, R34); no full detailed route has been run twice
+  the same parasitics (R33, R34); no full detailed route has been run twice. In R35 a clean
+  checkout repeated the bank's R32 final database and the switch's place and tree stages (same
+  figures), but the switch's global-route stage gave 657 slew repairs where R32's gave 703; a
+  replay of that stage's first steps on this machine repeated R35's counts
 - the ECO revision's top: its links and merged GDS were made on R33's top (`make dir_top_eco-finish`, R34); not signed off
 - hand-off views of both revisions (`make handoff`, eco/top.mk, written but not yet run) and
   release 1.0
