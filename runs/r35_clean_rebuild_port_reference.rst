@@ -125,8 +125,13 @@ at FF, up to 684.8 ps at SS. The worst two, ``_45270_/B2`` and ``_48802_/B2`` (6
 were the worst in the first ECO too; the first hangs on ``net25178``, a BUFx16f of the regular
 threshold with 54.6 fF of wire to two loads. The stage's own report (scan_en free) lists 61 pins where the first
 ECO listed 18: the same 18 and 43 more, every one a load of ``net10178`` (a BUFx10 of the
-super-low threshold driving 80 AO222x2 inputs, 73 fF), at 323.7 to 346.0 ps. The threshold swaps do not look at slew, and
-whether they moved those pins over is not traced.
+super-low threshold driving 80 AO222x2 inputs, 73 fF), at 323.7 to 346.0 ps. The ECO stage
+(its repair or its threshold swaps) had given 52 of those loads and the driver (low to
+super-low) other masters. A session on the stage's
+database and SPEF put the net's worst load at 345.9 ps, at 336.5 ps with the 52 loads given the
+masters they had in the routed database, and at 348.3 ps with the loads as swapped and the driver
+alone given its earlier master: the net stood over the limit with the routed database's masters, and
+the stage's changes to its loads added about 9 ps; the threshold swaps do not look at slew.
 
 5 Other machines
 ================

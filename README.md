@@ -104,8 +104,9 @@ Open:
 - the switch's whole sign-off run on R35's final database: started, not ended at this commit
 - the switch's slew: R35's final has 49 pins over the 320 ps limit at SS, up to 684.8 ps
   (`_45270_/B2`, on a BUFx16f with 54.6 fF of wire to two loads); 43 of them, loads of one BUFx10
-  net at 324 to 346 ps, were not in the same build's first ECO stage's list. The threshold swaps
-  change no wire but do not look at slew (R34's final: 7 pins, up to 405.9 ps)
+  net at 324 to 346 ps, were not in the same build's first ECO stage's list; that net reads
+  336.5 ps at worst with the routed database's masters on its loads, so the ECO stage's changes
+  to them added about 9 ps. The threshold swaps change no wire but do not look at slew (R34's final: 7 pins, up to 405.9 ps)
 - a build of the switch does not repeat from one machine to another: a clean checkout of
   `729bf80` gave setup +1.0 ps at SS on this machine (R35) and -54.0 ps on two other machines
   (`u_ingress0.data_count_q[0]` to `bk1_req_data[20]`, 14 endpoints); the cause is not traced, and
