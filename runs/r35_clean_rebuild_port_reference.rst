@@ -98,8 +98,12 @@ propagation) after the extracted parasitics, in the ECO stage after each extract
 finish stage before its report. In the same commit ``flow/lib/vt_swap.tcl`` no longer undoes a
 whole round when hold falls below the floor: it gives back the round's swaps on the failing hold
 paths, up to three passes, keeps the rest, and leaves the given-back cells as they are in later
-rounds; the switch allows six rounds. No round of this run lost hold, so that part was not
-exercised here.
+rounds; the switch allows six rounds. No round of the stage lost hold, so the stage has not run
+that part. Sessions on the switch's final database of section 4 (nothing written): with a margin of
+60 ps two rounds swapped 1,294 and 49 cells, setup +10.2 to +30.7 ps, hold unchanged at +4.1 ps;
+after them, the 37 swappable cells on the 20 worst hold paths (scan_en free) swapped one step
+took hold to -10.1 ps, the give-back (``vt_swap_hold_cells``) named 29 of them, and with those
+given back hold read +0.7 ps.
 
 The bank's ECO stage with the fix read setup +36.2 ps and hold +5.7 ps, changed no cell and
 passed its route through; its final database is byte for byte the one signed off in section 1.
