@@ -593,7 +593,7 @@ total. A dash means the figure does not exist at that stage.
      - 61,737 cells, 40.5%, SLVT 4.4%; 18 slew pins up to 684.8 ps
    * - R35
      - dir_switch
-     - ECO and finish again at ``2c091a6`` (SDC read again on the extracted wires); slack and electrical checks
+     - ECO and finish again at ``2c091a6`` (SDC read again on the extracted wires); sign-off (OPEN: electrical)
      - +10.0 (sign-off)
      - 0
      - +2.7 (sign-off, FF)

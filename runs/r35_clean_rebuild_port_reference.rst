@@ -151,7 +151,8 @@ machine has been run.
 ==========================
 
 - bank: final, SIGNOFF PASS (section 1).
-- switch: final at ``2c091a6``; slack passes and electrical is open in sign-off's checks. The
-  whole sign-off run (``signoff run signoff/dir_switch.toml -j 4 --record``) was started at
-  00:34 and had not ended when this record was written.
+- switch: final at ``2c091a6``. The whole sign-off run (``signoff run signoff/dir_switch.toml -j 4
+  --record``, 70 minutes, excerpt in ``r35_dir_switch_signoff.txt``): ``SIGNOFF OPEN dir_switch
+  (not signed off): 25 passed; open: electrical``; the constraint audit (sdc, constrained,
+  exceptions, clocks) passed within it; its figures are in ``signoff.csv``.
 - top, the ECO revision's bank and top, flat timing, hand-off: not built in this run.

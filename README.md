@@ -34,7 +34,7 @@ The table gives each target with the latest measured result and the run that gav
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | bank, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed in R35); setup +36.2 ps (SS), hold +5.7 ps (FF), 0 router violations (route ended at 0 after 7 iterations, with the band of 40% density along the pins); scan-enable slew within the limit; LVS, DRC, IR pass; 19,848 cells, 58.3% | R32, R35 |
-| switch, sign-off | SIGNOFF PASS | not signed off. R35's final (clean checkout, flow of `2c091a6`): 0 router violations; sign-off's slack passes in both modes at every corner (setup +10.0 ps at SS, hold +2.7 ps at FF; `--only slack,electrical`), and 49 pins are over the 320 ps slew limit at SS (up to 684.8 ps); the whole run had not ended at this commit. The same checkout with the flow of `729bf80` gave +1.0 ps at SS on this machine and -54.0 ps on two other machines. R33's final: LVS, DRC, IR, equivalence, gate simulation pass; its constraint audit took about 100 minutes at SS in func | R33, R35 |
+| switch, sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN: electrical). R35's final (clean checkout, flow of `2c091a6`): 0 router violations; sign-off's slack passes in both modes at every corner (setup +10.0 ps at SS, hold +2.7 ps at FF; `--only slack,electrical`), and 49 pins are over the 320 ps slew limit at SS (up to 684.8 ps). The whole run: SIGNOFF OPEN, 25 passed, open on electrical alone (LVS, DRC, IR, equivalence, gate simulation, mutants and the constraint audit pass; 61.7 mW). The same checkout with the flow of `729bf80` gave +1.0 ps at SS on this machine and -54.0 ps on two other machines. Its constraint audit finished within the run's 70 minutes | R35 |
 | top, sign-off | SIGNOFF PASS | not signed off: FAIL on clocks (18 clock pins at 62.9 ps of slew at TT against 60; `axi_clken_q` 62.1 ps from the mean against 55.6); setup -8.0 ps at SS (`axi_clken_q`, 1 endpoint), hold -9.4 ps at SS (4 endpoints from the switch's write-back ports); levels and die area open; LVS, DRC, IR, equivalence, gate simulation, SDC and constraints pass; 305.9 mW. Built on R33's switch; the clock fixes are in the flow, not yet built | R34 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | **SIGNOFF PASS** (29 items) on the R32 bank: 21 cells added, 4 removed, 0 moved, 0 router violations, setup +30.5 ps (SS), hold +5.6 ps (FF); equivalence, RTL comparison and gate simulation (24 of 24) pass | R33 |
@@ -86,6 +86,9 @@ Closed:
   with hold unchanged (R34), and on R35's clean build one round of 4,615 from -76.8 to +10.2 ps.
   A round that takes hold below its floor gives back only the swaps on the failing hold paths
   (commit `2c091a6`; no round has lost hold yet, so that part has not run on a level)
+- the switch's constraint audit (sdc, exceptions, clocks, constrained): with `patience = 8` it
+  passes within the switch's whole sign-off run (R35, 70 minutes); R33's runs had stopped at the
+  60-minute default
 - the ECO and finish stages read the SDC again after the extracted parasitics
   (`flow/lib/reread_sdc.tcl`, commit `2c091a6`), so that the ports' budgets count from the
   register that sign-off chooses on the routed wires: on R35's switch the register chosen on the
@@ -101,7 +104,6 @@ Open:
   from a clean checkout); the top was built on R33's switch and signed off there (R34: FAIL on
   clocks; open on slack, levels and die area). The top on R35's switch, flat timing and the ECO
   revision's top's sign-off remain
-- the switch's whole sign-off run on R35's final database: started, not ended at this commit
 - the switch's slew: R35's final has 49 pins over the 320 ps limit at SS, up to 684.8 ps
   (`_45270_/B2`, on a BUFx16f with 54.6 fF of wire to two loads); 43 of them, loads of one BUFx10
   net at 324 to 346 ps, were not in the same build's first ECO stage's list; that net reads
@@ -111,10 +113,6 @@ Open:
   `729bf80` gave setup +1.0 ps at SS on this machine (R35) and -54.0 ps on two other machines
   (`u_ingress0.data_count_q[0]` to `bk1_req_data[20]`, 14 endpoints); the cause is not traced, and
   the fix of `2c091a6` has not been built on another machine
-- the switch's constraint audit (sdc, exceptions, clocks, constrained): with `patience = 8` the
-  audit session of the functional mode at SS finished in about 100 minutes beside other runs;
-  R33's runs had stopped at the 60-minute default. The shift mode's session of that run was
-  stopped by hand when memory ran short beside the switch's ECO route (R34)
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
 - the top: the AXI enable register `axi_clken_q` misses setup at SS by 8.0 ps (R34 sign-off of
