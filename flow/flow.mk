@@ -97,7 +97,7 @@ $(BUILD)/%/route.inputs: $(BUILD)/%/5_1_grt.odb $(LIB)/route.tcl $(LIB)/layers.t
 	$(hash_inputs)
 
 $(BUILD)/%/eco.inputs: $(BUILD)/%/5_route.odb $(LIB)/eco.tcl $(LIB)/cut_points.tcl $(LIB)/extract.tcl $(LIB)/hold.tcl \
-                       $(LIB)/vt_swap.tcl $(LIB)/reread_sdc.tcl \
+                       $(LIB)/vt_swap.tcl $(LIB)/slew_guard.tcl $(LIB)/reread_sdc.tcl \
                        $(LIB)/hold_split.tcl $(OPEN_INPUTS) \
                        constraints/%_func.sdc $$(wildcard flow/$$*/hold.tcl) FORCE
 	$(hash_inputs)

@@ -12,6 +12,12 @@
 # their neighbours, are routed again, and so are the nets named in the route
 # stage's report. A level that needs nothing, with a route that left no
 # violation, passes through as it is.
+#
+# Slew is held to the routed database's (slew_guard.tcl): the pins over the
+# limit on its extracted wires are the baseline; after the route and after
+# each round of threshold swaps, a pin that the stage has taken over the
+# limit, or further over it, is repaired or the swap given back, and the
+# stage stops if one is left at its end.
 
 set clock_tree_built 1
 set input_db 5_route.odb
@@ -55,6 +61,11 @@ puts [format "eco before: setup %.1f ps, hold %.1f ps" $setup $hold]
 set channel [open $build/reports/eco.txt w]
 puts $channel [format "before   setup %8.1f ps  hold %8.1f ps" $setup $hold]
 
+source flow/lib/slew_guard.tcl
+set slew_baseline [slew_violators]
+puts "eco: [dict size $slew_baseline] pins over the slew limit on the routed wires"
+puts $channel "pins over the slew limit on the routed wires [dict size $slew_baseline]"
+
 # ----------------------------------------------------------------------------
 # Repair with the extracted wires
 # ----------------------------------------------------------------------------
@@ -69,7 +80,12 @@ foreach inst [$block getInsts] {
 # come out longer than before, and the bank's scan enable, buffered here
 # without a margin, reached 0.3234 ns against 0.32 at the fast corner once
 # routed again (sign-off's electrical check failed on it).
+# The nets over the limit on the extracted wires are repaired first, each on
+# its own extracted resistance (repair_extracted_slew): the repair's own
+# estimate follows a straight tree and passed them as they were.
 global_route -start_incremental
+set repaired_nets [repair_extracted_slew [slew_pin_nets [dict keys $slew_baseline]]]
+puts $channel "nets repaired on their extracted wires $repaired_nets"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
@@ -86,48 +102,34 @@ if {[file exists flow/$::env(LEVEL)/hold.tcl]} {
   repair_hold 0
 }
 
-# What changed: new cells, and cells of another master.
-set changed_cells {}
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed_cells $inst
-    incr new_cells
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
+# ----------------------------------------------------------------------------
+# Changes, legalization and the route of the changed nets
+# ----------------------------------------------------------------------------
+
+# Each cell's master and place, to compare against after a repair.
+proc cell_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  return $snapshot
 }
-# Cells gone other than the hold cells that hold_split.tcl emptied and removed
-set removed [expr {[dict size $before] + $new_cells - [llength [$block getInsts]]
-                   - ([info exists split_removed] ? $split_removed : 0)}]
-if {$removed} {
-  error "the repair removed $removed cells, whose nets this stage does not route again"
-}
-puts "eco: [llength $changed_cells] cells new or resized"
-puts $channel "cells new or resized [llength $changed_cells]"
-# A routed database passes as it is only when the route stage left no
-# violation: in R31 the bank's route ended its 43 iterations at 210, all in
-# the pin channel, and the stage, finding no cell to change, passed them to
-# the final database unrouted again.
-set route_report $build/reports/route_drc.rpt
-if {![file exists $route_report]} {
-  error "eco: the route stage's report $route_report is missing"
-}
-set report [open $route_report]
-set route_violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "eco: the route stage left $route_violations router violations"
-puts $channel "route stage's router violations $route_violations"
-if {[llength $changed_cells] == 0 && $route_violations == 0 &&
-    !([info exists split_loads] && [llength $split_loads])} {
-  puts $channel "no change; the routed database passes as it is"
-  close $channel
-  file copy -force $build/$input_db $build/5_2_eco.odb
-  # The route stage's report, empty here, stands as this stage's, which the
-  # ECO revision's patch stage reads (eco/eco.mk).
-  file copy -force $route_report $build/reports/eco_drc.rpt
-  exit
+
+# New cells, and cells of another master, since the snapshot: a list of the
+# cells and the number of new ones.
+proc changed_since {before} {
+  set cells {}
+  set new 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend cells $inst
+      incr new
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend cells $inst
+    }
+  }
+  return [list $cells $new]
 }
 
 # A level that sets eco_swap_in_place keeps a cell whose new master has the
@@ -160,8 +162,11 @@ proc same_footprint {old new} {
   }
   return [expr {[llength [$old getMTerms]] == [llength [$new getMTerms]]}]
 }
-set swapped {}
-if {[info exists eco_swap_in_place] && $eco_swap_in_place} {
+proc swapped_in_place {before changed_cells} {
+  set swapped {}
+  if {![info exists ::eco_swap_in_place] || !$::eco_swap_in_place} {
+    return $swapped
+  }
   foreach inst $changed_cells {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
@@ -170,44 +175,47 @@ if {[info exists eco_swap_in_place] && $eco_swap_in_place} {
       dict set swapped $name 1
     }
   }
-  puts "eco: [dict size $swapped] of them swapped in place"
-  puts $channel "swapped in place, wires kept [dict size $swapped]"
+  return $swapped
 }
 
 # Unchanged and swapped cells are locked for legalization, so that only new
-# and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" &&
-      ($inst ni $changed_cells || [dict exists $swapped [$inst getName]])} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# A level that names eco_padding keeps that many free sites either side of
-# each new or resized cell. The switch keeps one since its ECO route stopped
-# on DRT-1231 at the scan pins of three unchanged flops among its new cells
-# (R17).
-if {[info exists eco_padding] && $eco_padding > 0} {
-  foreach inst $changed_cells {
-    if {![dict exists $swapped [$inst getName]]} {
-      dpl::set_padding_inst $inst $eco_padding $eco_padding
+# and resized cells move. A level that names eco_padding keeps that many free
+# sites either side of each new or resized cell. The switch keeps one since
+# its ECO route stopped on DRT-1231 at the scan pins of three unchanged flops
+# among its new cells (R17).
+proc legalize_changed {changed_cells swapped} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" &&
+        ($inst ni $changed_cells || [dict exists $swapped [$inst getName]])} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  if {[info exists ::eco_padding] && $::eco_padding > 0} {
+    foreach inst $changed_cells {
+      if {![dict exists $swapped [$inst getName]]} {
+        dpl::set_padding_inst $inst $::eco_padding $::eco_padding
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Cells by place, in bins of 5 um, to find a cell's neighbours.
-set dbu  [$block getDbUnitsPerMicron]
-set bin  [expr {5 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
+proc index_cells {} {
+  set block [ord::get_db_block]
+  set ::dbu  [$block getDbUnitsPerMicron]
+  set ::bin  [expr {5 * $::dbu}]
+  set ::bins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    dict lappend ::bins [expr {$x / $::bin}],[expr {$y / $::bin}] $inst
+  }
 }
 
 # Signal nets of the cells within distance (um) of a cell.
@@ -251,29 +259,160 @@ proc destroy_wires {nets} {
 # again, and so do the nets of the cells beside them: with their wires left
 # in place, the router found no access to a neighbour's pin next to a new
 # cell (DRT-1231 on a bank scan-enable pin) and stopped. A level may leave
-# the neighbours to the retries below (eco_neighbours 0).
-set neighbours [expr {[info exists eco_neighbours] ? $eco_neighbours : 1}]
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  if {[dict exists $swapped $name] &&
-      [lrange [dict get $before $name] 1 end] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+# the neighbours to the retries below (eco_neighbours 0). A cell swapped in
+# place keeps its wires.
+proc nets_of_changes {before swapped} {
+  set neighbours [expr {[info exists ::eco_neighbours] ? $::eco_neighbours : 1}]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    if {[dict exists $swapped $name] &&
+        [lrange [dict get $before $name] 1 end] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+    if {$neighbours} {
+      set changed [dict merge $changed [nets_near $inst 1.0]]
     }
   }
-  if {$neighbours} {
-    set changed [dict merge $changed [nets_near $inst 1.0]]
-  }
+  return $changed
 }
+
+# The changed nets lose their wires and are routed again; the router's
+# violations are counted from its report. The incremental global route was
+# started before the repair that made the changes.
+#
+# The incremental route may end with some overflow, which the detailed
+# router clears: on the switch, with 14,423 nets to route again, the router
+# was still ripping up nets round its congestion after 22 minutes (R17). A
+# level that ends its route stage after a set number of iterations
+# (route_end_iter) ends these routes there too.
+#
+# Where the router stops on a pin without access (DRT-1231), every signal
+# net loses its wires and is routed again along its guides: the unchanged
+# nets keep the guides of the global-route stage, the changed ones have the
+# incremental route's. A level may first take the wires off the nets round
+# the failing pin alone, within each reach of eco_retry_reach (um) in turn.
+# The bank does (2, 4 and 8 um): its route then ends at 275 router
+# violations, which sign-off's routing and DRC checks did not report (R16 to
+# R20); after the stop, a new route of every net ended at 164, and with only
+# the changed cell's nets routed again at first, at 9 (R21). On the switch
+# each retry stopped on another pin and the route that followed stood at
+# 8,036 violations (R20).
+proc route_changed {changed} {
+  set block [ord::get_db_block]
+  set report $::build/reports/eco_drc.rpt
+  destroy_wires $changed
+  puts "eco: [dict size $changed] nets to route again"
+  puts $::channel "nets routed again [dict size $changed]"
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+  set route_args {}
+  if {[info exists ::route_end_iter]} {
+    lappend route_args -droute_end_iter $::route_end_iter
+  }
+  set reaches [expr {[info exists ::eco_retry_reach] ? $::eco_retry_reach : {}}]
+  file delete $report
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231} $output]} {
+      error "eco: detailed_route stopped: $message"
+    }
+    if {[llength $reaches] && [regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> pin_inst]} {
+      set inst [$block findInst $pin_inst]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $pin_inst]]
+      }
+      if {$inst ne "NULL"} {
+        set reaches [lassign $reaches reach]
+        set nets [nets_near $inst $reach]
+        puts "eco: detailed_route stopped ($message); [dict size $nets] nets within $reach um routed again"
+        puts $::channel "detailed route stopped ($message); [dict size $nets] nets within $reach um routed again"
+        destroy_wires $nets
+        continue
+      }
+    }
+    puts "eco: detailed_route stopped ($message); every signal net is routed again"
+    puts $::channel "detailed route stopped ($message); every signal net routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $report -verbose 1 {*}$route_args
+    break
+  }
+
+  # Violations that the router left
+  if {![file exists $report]} {
+    error "eco: detailed_route wrote no report"
+  }
+  set file [open $report]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "eco: $violations router violations"
+  puts $::channel "router violations $violations"
+  return $violations
+}
+
+# ----------------------------------------------------------------------------
+# The first pass: the repairs above, legalized and routed
+# ----------------------------------------------------------------------------
+
+lassign [changed_since $before] changed_cells new_cells
+# Cells gone other than the hold cells that hold_split.tcl emptied and removed
+set removed [expr {[dict size $before] + $new_cells - [llength [$block getInsts]]
+                   - ([info exists split_removed] ? $split_removed : 0)}]
+if {$removed} {
+  error "the repair removed $removed cells, whose nets this stage does not route again"
+}
+puts "eco: [llength $changed_cells] cells new or resized"
+puts $channel "cells new or resized [llength $changed_cells]"
+# A routed database passes as it is only when the route stage left no
+# violation: in R31 the bank's route ended its 43 iterations at 210, all in
+# the pin channel, and the stage, finding no cell to change, passed them to
+# the final database unrouted again.
+set route_report $build/reports/route_drc.rpt
+if {![file exists $route_report]} {
+  error "eco: the route stage's report $route_report is missing"
+}
+set report [open $route_report]
+set route_violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "eco: the route stage left $route_violations router violations"
+puts $channel "route stage's router violations $route_violations"
+if {[llength $changed_cells] == 0 && $route_violations == 0 &&
+    !([info exists split_loads] && [llength $split_loads])} {
+  puts $channel "no change; the routed database passes as it is"
+  check_slew_guard $slew_baseline $channel
+  close $channel
+  file copy -force $build/$input_db $build/5_2_eco.odb
+  # The route stage's report, empty here, stands as this stage's, which the
+  # ECO revision's patch stage reads (eco/eco.mk).
+  file copy -force $route_report $build/reports/eco_drc.rpt
+  exit
+}
+
+set swapped [swapped_in_place $before $changed_cells]
+if {[info exists eco_swap_in_place] && $eco_swap_in_place} {
+  puts "eco: [dict size $swapped] of them swapped in place"
+  puts $channel "swapped in place, wires kept [dict size $swapped]"
+}
+legalize_changed $changed_cells $swapped
+index_cells
+set changed [nets_of_changes $before $swapped]
 # Cells whose loads moved ahead of a hold cell (hold_split.tcl) keep their
 # master and place, but one of their nets changed.
 if {[info exists split_loads]} {
@@ -337,7 +476,7 @@ puts "eco: $reported nets named in the route stage's report routed again"
 puts $channel "nets named in the route report routed again $reported"
 
 set obstructions {}
-set dbu [$block getDefUnits]
+set def_units [$block getDefUnits]
 foreach short $supply_shorts {
   lassign $short layer_name x0 y0 x1 y1
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -345,82 +484,13 @@ foreach short $supply_shorts {
     error "eco: $route_report names layer $layer_name, which the technology lacks"
   }
   lappend obstructions [odb::dbObstruction_create $block $layer \
-    [expr {round(($x0 - 0.1) * $dbu)}] [expr {round(($y0 - 0.1) * $dbu)}] \
-    [expr {round(($x1 + 0.1) * $dbu)}] [expr {round(($y1 + 0.1) * $dbu)}]]
+    [expr {round(($x0 - 0.1) * $def_units)}] [expr {round(($y0 - 0.1) * $def_units)}] \
+    [expr {round(($x1 + 0.1) * $def_units)}] [expr {round(($y1 + 0.1) * $def_units)}]]
   puts "eco: obstruction on $layer_name round a short with a supply at ($x0, $y0)"
 }
 puts $channel "obstructions round shorts with a supply [llength $obstructions]"
 
-destroy_wires $changed
-puts "eco: [dict size $changed] nets to route again"
-puts $channel "nets routed again [dict size $changed]"
-
-# The incremental route may end with some overflow, which the detailed
-# router clears: on the switch, with 14,423 nets to route again, the router
-# was still ripping up nets round its congestion after 22 minutes (R17).
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-# A level that ends its route stage after a set number of iterations
-# (route_end_iter) ends these routes there too.
-set route_args {}
-if {[info exists route_end_iter]} {
-  lappend route_args -droute_end_iter $route_end_iter
-}
-
-# Where the router stops on a pin without access (DRT-1231), every signal
-# net loses its wires and is routed again along its guides: the unchanged
-# nets keep the guides of the global-route stage, the changed ones have the
-# incremental route's. A level may first take the wires off the nets round
-# the failing pin alone, within each reach of eco_retry_reach (um) in turn.
-# The bank does (2, 4 and 8 um): its route then ends at 275 router
-# violations, which sign-off's routing and DRC checks did not report (R16 to
-# R20); after the stop, a new route of every net ended at 164, and with only
-# the changed cell's nets routed again at first, at 9 (R21). On the switch
-# each retry stopped on another pin and the route that followed stood at
-# 8,036 violations (R20).
-set reaches [expr {[info exists eco_retry_reach] ? $eco_retry_reach : {}}]
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {![regexp {DRT-1231} $output]} {
-    error "eco: detailed_route stopped: $message"
-  }
-  if {[llength $reaches] && [regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> pin_inst]} {
-    set inst [$block findInst $pin_inst]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $pin_inst]]
-    }
-    if {$inst ne "NULL"} {
-      set reaches [lassign $reaches reach]
-      set nets [nets_near $inst $reach]
-      puts "eco: detailed_route stopped ($message); [dict size $nets] nets within $reach um routed again"
-      puts $channel "detailed route stopped ($message); [dict size $nets] nets within $reach um routed again"
-      destroy_wires $nets
-      continue
-    }
-  }
-  puts "eco: detailed_route stopped ($message); every signal net is routed again"
-  puts $channel "detailed route stopped ($message); every signal net routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_args
-  break
-}
-
-# Violations that the router left
-if {![file exists $build/reports/eco_drc.rpt]} {
-  error "eco: detailed_route wrote no report"
-}
-set report [open $build/reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "eco: $violations router violations"
-puts $channel "router violations $violations"
+route_changed $changed
 
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
@@ -428,14 +498,52 @@ foreach obstruction $obstructions {
 global_connect
 write_db $build/5_2_eco.odb
 
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
 extract 5_2_eco.odb eco_after.spef
 lassign [misses] setup hold
 puts [format "eco after: setup %.1f ps, hold %.1f ps" $setup $hold]
 puts $channel [format "after    setup %8.1f ps  hold %8.1f ps" $setup $hold]
+
+# ----------------------------------------------------------------------------
+# Slew after the route
+# ----------------------------------------------------------------------------
+
+# Nets routed again come out longer than before, and a repair's cells change
+# the loads of their nets. Pins that the stage has taken over the limit, or
+# further over it, have their nets repaired on the extracted wires
+# (repair_extracted_slew), legalized and routed again, up to
+# eco_slew_rounds times (2 unless the level names it).
+set slew_rounds [expr {[info exists eco_slew_rounds] ? $eco_slew_rounds : 2}]
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+  set offenders [slew_offenders $slew_baseline [slew_violators]]
+  set line [format "slew after the route, round %d: %d pins over the limit anew or further" \
+              $round [dict size $offenders]]
+  puts "eco: $line"
+  puts $channel $line
+  if {![dict size $offenders]} break
+  foreach text [slew_offender_lines $slew_baseline $offenders] { puts $text }
+  set before [cell_snapshot]
+  global_route -start_incremental
+  set repaired_nets [repair_extracted_slew [slew_pin_nets [dict keys $offenders]]]
+  lassign [changed_since $before] changed_cells new_cells
+  set line [format "slew repair round %d: %d nets repaired, %d cells new or resized" \
+              $round $repaired_nets [llength $changed_cells]]
+  puts "eco: $line"
+  puts $channel $line
+  if {![llength $changed_cells]} {
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    break
+  }
+  set swapped [swapped_in_place $before $changed_cells]
+  legalize_changed $changed_cells $swapped
+  index_cells
+  route_changed [nets_of_changes $before $swapped]
+  global_connect
+  write_db $build/5_2_eco.odb
+  extract 5_2_eco.odb eco_after.spef
+  lassign [misses] setup hold
+  puts [format "eco after slew round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  puts $channel [format "after slew round %d setup %5.1f ps  hold %8.1f ps" $round $setup $hold]
+}
 
 # A level that names eco_vt_swap_margin (ps) swaps thresholds in place on
 # the paths still short of it (vt_swap.tcl); wires and parasitics stay.
@@ -449,6 +557,10 @@ if {[info exists eco_vt_swap_margin] && $setup < $eco_vt_swap_margin} {
     puts $channel [format "after swaps setup %5.1f ps  hold %8.1f ps" $setup $hold]
   }
 }
+
+# The stage stops here if a pin ends over the limit that the routed database
+# had within it, or further over it.
+check_slew_guard $slew_baseline $channel
 close $channel
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators

@@ -20,7 +20,11 @@
 # left to swap, or after eco_vt_swap_rounds rounds. Where a round takes hold
 # below both zero and where it stood, the cells of that round on the failing
 # hold paths get their masters back and stay as they are from then on; a
-# round whose hold stays below after three such passes is undone.
+# round whose hold stays below after three such passes is undone. Slew is
+# held the same way (slew_guard.tcl): where a round takes a pin over its
+# limit, or further over it than the routed database and the round before
+# had it, the round's swaps among that net's driver and loads are given
+# back; a round with such a pin left after three passes is undone.
 
 proc faster_master {master} {
   set name [$master getName]
@@ -73,6 +77,32 @@ proc vt_swap_hold_cells {floor swapped} {
   return $cells
 }
 
+# The swapped cells that drive or load the nets of the named pins.
+proc vt_swap_slew_cells {pins swapped} {
+  set cells {}
+  dict for {name net} [slew_pin_nets $pins] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# The slew reference of a round: each pin's slew in the routed database, or
+# before the round where that was higher (a pin left over by the route).
+proc vt_swap_slew_reference {} {
+  set reference $::slew_baseline
+  dict for {pin slew} [slew_violators] {
+    if {![dict exists $reference $pin] || $slew > [dict get $reference $pin]} {
+      dict set reference $pin $slew
+    }
+  }
+  return $reference
+}
+
 # Returns the number of cells swapped. A round that takes hold below the
 # floor gives back the swaps on the failing hold paths, up to three times,
 # and those cells are not swapped again; only if hold is still below the
@@ -83,6 +113,7 @@ proc swap_vt_in_place {margin rounds channel} {
   set total 0
   set held {}
   for {set round 1} {$round <= $rounds && $setup < $margin} {incr round} {
+    set slew_reference [vt_swap_slew_reference]
     set swaps {}
     dict for {name inst} [vt_swap_candidates $margin] {
       if {[dict exists $held $name]} continue
@@ -109,13 +140,34 @@ proc swap_vt_in_place {margin rounds channel} {
       }
       lassign [misses] new_setup new_hold
     }
-    if {$new_hold < $floor} {
+    set slew_back 0
+    set offenders [slew_offenders $slew_reference [slew_violators]]
+    for {set pass 0} {$pass < 3 && [dict size $offenders]} {incr pass} {
+      set back [vt_swap_slew_cells [dict keys $offenders] $swaps]
+      if {![dict size $back]} break
+      dict for {name inst} $back {
+        $inst swapMaster [lindex [dict get $swaps $name] 1]
+        dict unset swaps $name
+        dict set held $name 1
+        incr slew_back
+      }
+      set offenders [slew_offenders $slew_reference [slew_violators]]
+    }
+    if {$slew_back} {
+      lassign [misses] new_setup new_hold
+    }
+    if {$new_hold < $floor || [dict size $offenders]} {
       dict for {name entry} $swaps {
         lassign $entry inst master
         $inst swapMaster $master
       }
       lassign [misses] setup hold
-      set line [format "vt swap round %d undone: hold %.1f ps below %.1f ps" $round $new_hold $floor]
+      if {[dict size $offenders]} {
+        set line [format "vt swap round %d undone: %d pins over the slew limit anew or further" \
+                    $round [dict size $offenders]]
+      } else {
+        set line [format "vt swap round %d undone: hold %.1f ps below %.1f ps" $round $new_hold $floor]
+      }
       puts "vt_swap: $line"
       puts $channel $line
       break
@@ -123,8 +175,8 @@ proc swap_vt_in_place {margin rounds channel} {
     set setup $new_setup
     set hold  $new_hold
     incr total [dict size $swaps]
-    set line [format "vt swap round %d: %d cells, %d given back for hold, setup %.1f ps, hold %.1f ps" \
-                $round [dict size $swaps] $given_back $setup $hold]
+    set line [format "vt swap round %d: %d cells, %d given back for hold, %d for slew, setup %.1f ps, hold %.1f ps" \
+                $round [dict size $swaps] $given_back $slew_back $setup $hold]
     puts "vt_swap: $line"
     puts $channel $line
   }
