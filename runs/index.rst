@@ -600,6 +600,24 @@ total. A dash means the figure does not exist at that stage.
      - 0
      - 0 (router)
      - 61,737 cells, 40.5%, SLVT 4.5%; 49 slew pins up to 684.8 ps
+   * - R36
+     - dir_switch
+     - R35's routed database; ECO and finish at ``2e96a83`` (slew guard and repair on the extracted wires); sign-off: SIGNOFF PASS
+     - +11.5 (sign-off)
+     - 0
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 61,748 cells, 40.5%, SLVT 4.5%; 0 slew pins, worst 305.0 ps
+   * - R36
+     - dir_bank
+     - ECO at ``2e96a83``: the routed database passes through, final as R32
+     - +36.2
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 (router)
+     - 19,848 cells, 58.3%, as R32
 
 2 Records
 =========
@@ -678,3 +696,5 @@ The records below give the cause and the fix of each run that decided something.
      - `The top's sign-off on the new partitions, the enable register's window, threshold swaps <r34_top_signoff_enable_window_switch_swaps.rst>`__
    * - R35
      - `The bank and the switch from a clean checkout, the ports' reference register <r35_clean_rebuild_port_reference.rst>`__
+   * - R36
+     - `The ECO stage's slew guard and its repair on the extracted wires; the switch signed off <r36_eco_slew_guard.rst>`__

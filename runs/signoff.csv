@@ -38,18 +38,18 @@ dir_switch,bench_greq_per_s,3.6004
 dir_switch,bench_greq_random_per_s,1.9547
 dir_switch,bench_window_end_ns,3195.24
 dir_switch,bench_window_start_ns,297.748
-dir_switch,cell_area_um2,11144.1
+dir_switch,cell_area_um2,11147.2
 dir_switch,core_area_um2,27695.5
 dir_switch,die_area_um2,28578.3
 dir_switch,excepted_endpoints,0
 dir_switch,exceptions,2
-dir_switch,hold_slack_ns,0.002694
+dir_switch,hold_slack_ns,0.002438
 dir_switch,period_ns,1.111
-dir_switch,power_mw,61.7075
-dir_switch,setup_slack_ns,0.009983
+dir_switch,power_mw,61.7048
+dir_switch,setup_slack_ns,0.011519
 dir_switch,synth_cells,39480
 dir_switch,timed_endpoints,70954
-dir_switch,wire_length_um,1.08014e+06
+dir_switch,wire_length_um,1.07937e+06
 dir_top,bench_cycles,3054
 dir_top,bench_greq_per_s,3.6004
 dir_top,bench_greq_random_per_s,1.9547

@@ -13,13 +13,13 @@ bus in two stages on its own clock. It is built in ASAP7 for 900 MHz at SS, 0.63
 The design is **not signed off**. The bank is SIGNOFF PASS on the current RTL and constraints
 (run R32, flow of commit `8c236a8`, recorded at commit `935bbe8`; run R35 built it again from a
 clean checkout of `729bf80` to the same final database and SIGNOFF PASS), and so is the ECO revision's
-bank (run R33, patch stage of commit `47891a8`, recorded at commit `b21dacf`); the switch and the
-top are not, and every miss stands in `signoff/pending`. The RTL changed at commits `d2768a2`
+bank (run R33, patch stage of commit `47891a8`, recorded at commit `b21dacf`). The switch is
+SIGNOFF PASS (run R36, at commit `8217bc8`: R35's routed database through the ECO and finish
+stages of commit `2e96a83`). The top is not signed off, and every miss stands in `signoff/pending`. The RTL changed at commits `d2768a2`
 (write-back stage of five beats, so that the write-back channel carries one beat a cycle) and
 `3f853b7` (bvalid and rvalid fall with axi_rst_n); the bench figures come from the RTL at
-`608f05c`. The switch's figures come from R35: a clean checkout of `729bf80` built to its route,
-then its ECO and finish stages with the flow of commit `2c091a6`, which reads the SDC again on
-the extracted wires. The top's sign-off figures come from R34 (signed off at
+`608f05c`. The switch's figures come from R36: a clean checkout of `729bf80` built to its route
+on this machine (R35), then its ECO and finish stages with the flow of commit `2e96a83`. The top's sign-off figures come from R34 (signed off at
 commit `f7879a6`) on R33's top, which R33 built on the R32 bank and R33's switch (flow of
 commit `292ce25`); R34 built the top on R34's switch to its global route only. Flat timing comes from R25
 (commit `dab6177`) on R23's databases, the switch-row attempts from R26 (the flow of `4134092`
@@ -34,7 +34,7 @@ The table gives each target with the latest measured result and the run that gav
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | bank, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed in R35); setup +36.2 ps (SS), hold +5.7 ps (FF), 0 router violations (route ended at 0 after 7 iterations, with the band of 40% density along the pins); scan-enable slew within the limit; LVS, DRC, IR pass; 19,848 cells, 58.3% | R32, R35 |
-| switch, sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN: electrical). R35's final (clean checkout, flow of `2c091a6`): 0 router violations; sign-off's slack passes in both modes at every corner (setup +10.0 ps at SS, hold +2.7 ps at FF; `--only slack,electrical`), and 49 pins are over the 320 ps slew limit at SS (up to 684.8 ps). The whole run: SIGNOFF OPEN, 25 passed, open on electrical alone (LVS, DRC, IR, equivalence, gate simulation, mutants and the constraint audit pass; 61.7 mW). The same checkout with the flow of `729bf80` gave +1.0 ps at SS on this machine and -54.0 ps on two other machines. Its constraint audit finished within the run's 70 minutes | R35 |
+| switch, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 passed in R36): setup +11.5 ps (SS), hold +2.4 ps (FF), in both modes at SS, TT and FF; 0 pins over the 320 ps slew limit (worst 305.0 ps at SS); 0 router violations; LVS, DRC, IR, equivalence, gate simulation, mutants and the constraint audit pass; 61,748 cells, 40.5%, SLVT 4.5%; 61.7 mW. The same checkout with the flow of `729bf80` gave +1.0 ps at SS on this machine and -54.0 ps on two other machines | R36 |
 | top, sign-off | SIGNOFF PASS | not signed off: FAIL on clocks (18 clock pins at 62.9 ps of slew at TT against 60; `axi_clken_q` 62.1 ps from the mean against 55.6); setup -8.0 ps at SS (`axi_clken_q`, 1 endpoint), hold -9.4 ps at SS (4 endpoints from the switch's write-back ports); levels and die area open; LVS, DRC, IR, equivalence, gate simulation, SDC and constraints pass; 305.9 mW. Built on R33's switch; the clock fixes are in the flow, not yet built | R34 |
 | flat timing | met | func setup -90.1 ps (SS, in the switch), func hold -13.1 ps (FF) and shift hold -10.4 ps (FF) from the banks into the switch; `axi_clken_q` +9.1 ps (shift, SS) | R25 |
 | ECO revision of the bank | signed off, at most 150 cells added and 300 moved | **SIGNOFF PASS** (29 items) on the R32 bank: 21 cells added, 4 removed, 0 moved, 0 router violations, setup +30.5 ps (SS), hold +5.6 ps (FF); equivalence, RTL comparison and gate simulation (24 of 24) pass | R33 |
@@ -85,7 +85,21 @@ Closed:
   so no wire changes; on the switch one round of 2,750 swaps took setup from -65.4 to +10.7 ps
   with hold unchanged (R34), and on R35's clean build one round of 4,615 from -76.8 to +10.2 ps.
   A round that takes hold below its floor gives back only the swaps on the failing hold paths
-  (commit `2c091a6`; no round has lost hold yet, so that part has not run on a level)
+  (commit `2c091a6`; no round has lost hold yet, so that part has not run on a level), and
+  likewise the swaps on a net that a round takes over the slew limit (commit `2e96a83`; no round
+  has done so yet)
+- the ECO stage holds slew to the routed database's (`flow/lib/slew_guard.tcl`, commit
+  `2e96a83`): the pins over the limit on the routed database's extracted wires, with scan_en
+  free, are the baseline; their nets are repaired first with the wire's resistance scaled to what
+  the router drew (on R35's switch 16 pins on 8 nets, up to 691.5 ps, whose routes ran round the
+  row's crowded middle at 1.3 to 4.2 times the resistance of the repair's own tree: 9 buffers);
+  after the route, pins taken over the limit or further over it are repaired and routed again;
+  and the stage stops if one is left at its end. The switch's stage ended with no pin over the
+  limit and sign-off's worst at 305.0 ps (R36). The stage of commit `7415a29` with this closing
+  check added runs with `scripts/slew_guard_old_stage/run` (outside CI), on a copy of a routed
+  database
+- the switch: SIGNOFF PASS (R36), on R35's routed database (clean checkout of `729bf80`) with the
+  ECO and finish stages of commit `2e96a83`
 - the switch's constraint audit (sdc, exceptions, clocks, constrained): with `patience = 8` it
   passes within the switch's whole sign-off run (R35, 70 minutes); R33's runs had stopped at the
   60-minute default
@@ -100,19 +114,14 @@ Closed:
   combinational loop and missed a changed register (`u_lookup.w_first_waiter`)
 
 Open:
-- every level's layout on the current RTL: the bank and the switch have final databases (R35,
-  from a clean checkout); the top was built on R33's switch and signed off there (R34: FAIL on
-  clocks; open on slack, levels and die area). The top on R35's switch, flat timing and the ECO
-  revision's top's sign-off remain
-- the switch's slew: R35's final has 49 pins over the 320 ps limit at SS, up to 684.8 ps
-  (`_45270_/B2`, on a BUFx16f with 54.6 fF of wire to two loads); 43 of them, loads of one BUFx10
-  net at 324 to 346 ps, were not in the same build's first ECO stage's list; that net reads
-  336.5 ps at worst with the routed database's masters on its loads, so the ECO stage's changes
-  to them added about 9 ps. The threshold swaps change no wire but do not look at slew (R34's final: 7 pins, up to 405.9 ps)
+- every level's layout on the current RTL: the bank and the switch are signed off (R35, R36);
+  the top was built on R33's switch and signed off there (R34: FAIL on clocks; open on slack,
+  levels and die area). The top on R36's switch, flat timing and the ECO revision's top's
+  sign-off remain
 - a build of the switch does not repeat from one machine to another: a clean checkout of
   `729bf80` gave setup +1.0 ps at SS on this machine (R35) and -54.0 ps on two other machines
   (`u_ingress0.data_count_q[0]` to `bk1_req_data[20]`, 14 endpoints); the cause is not traced, and
-  the fix of `2c091a6` has not been built on another machine
+  the fixes of `2c091a6` and `2e96a83` have not been built on another machine
 - the switch at 50% and the die's area goal: at least 2,604 wires cross the switch row's centre
   line against 3,030 usable tracks in a 62.9 um row (specification, section 8.4; run R26)
 - the top: the AXI enable register `axi_clken_q` misses setup at SS by 8.0 ps (R34 sign-off of
@@ -171,6 +180,7 @@ platform under `$FLOW_HOME`, and rumur (Debian package) for the protocol models.
 | `make dir_bank_eco-frozen` | the ECO revision's [frozen] exceptions checked against its patch report |
 | `make check-all` | four-state simulation, scan shift, flat timing, SLVT share and IR split |
 | `make model`, `make mutant-proofs` | the Murphi models, and the proofs of the two surviving mutants (outside CI) |
+| `scripts/slew_guard_old_stage/run` | the ECO stage of commit `7415a29`, with the closing slew check of `flow/lib/slew_guard.tcl` added, on a copy of a level's routed database; exits 0 only when that stage stops on the check (outside CI; the switch's takes about 50 minutes and 35 GB) |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` and the own checks |
 
 `build/` holds every output and is never committed.
