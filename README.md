@@ -91,8 +91,9 @@ Closed:
 - the ECO stage holds slew to the routed database's (`flow/lib/slew_guard.tcl`, commit
   `2e96a83`): the pins over the limit on the routed database's extracted wires, with scan_en
   free, are the baseline; their nets are repaired first with the wire's resistance scaled to what
-  the router drew (on R35's switch 16 pins on 8 nets, up to 691.5 ps, whose routes ran round the
-  row's crowded middle at 1.3 to 4.2 times the resistance of the repair's own tree: 9 buffers);
+  the router drew (on R35's switch 16 pins on 8 nets, up to 691.5 ps, whose extracted wires had
+  1.3 to 4.2 times the resistance of the repair's own tree, most of them round the row's crowded
+  middle: 9 buffers);
   after the route, pins taken over the limit or further over it are repaired and routed again;
   and the stage stops if one is left at its end. The switch's stage ended with no pin over the
   limit and sign-off's worst at 305.0 ps (R36). The stage of commit `7415a29` with this closing
