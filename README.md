@@ -94,7 +94,8 @@ Closed:
   the router drew (on R35's switch 16 pins on 8 nets, up to 691.5 ps, whose extracted wires had
   1.3 to 4.2 times the resistance of the repair's own tree, most of them round the row's crowded
   middle: 9 buffers);
-  after the route, pins taken over the limit or further over it are repaired and routed again;
+  after the route, pins taken over the limit or further over it are repaired and routed again
+  (the switch's route left none, so those rounds have not run on a level);
   and the stage stops if one is left at its end. The switch's stage ended with no pin over the
   limit and sign-off's worst at 305.0 ps (R36). The stage of commit `7415a29` with this closing
   check added runs with `scripts/slew_guard_old_stage/run` (outside CI), on a copy of a routed
